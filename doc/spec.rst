@@ -537,21 +537,30 @@ left out. It starts at 52%. With WINDOW = 12 that gives a die of 2,123.52 by
 which holds the top's frame-buffer SRAM. The notch holds no cell, wire or
 pin.
 
-The macros stand in three face-to-face pairs. Each pair has its pin edges
-facing a 160 um channel that holds the pin-side registers. Every macro is R0
-or MX, flush with the core edge, with 40 um halos elsewhere.
+Every macro is flush with the core edge and has 40 um halos. The bank pairs
+take the south and north edges with their pin edges facing the core, so
+that no route needs to cross a macro. The channel buffers face each other
+across a 160 um channel on the east edge, right under the notch. The channel
+holds their pin-side registers and, by a soft placement blockage, little
+else, because its only way out is the mouth to the west.
 
-===============  ==================  ===========================  ==============================
-Pair             Place               Upper macro (R0, pins down)  Lower macro (MX, pins up)
-===============  ==================  ===========================  ==============================
-West banks       South-west corner   E0                           E2
-East banks       South-east corner   E1                           E3
-Channel buffers  North-west corner   C0                           C1
-===============  ==================  ===========================  ==============================
+The macros are placed as follows.
+
+=====  ==================================  ===========  ===========
+Macro  Place                               Orientation  Pin edge
+=====  ==================================  ===========  ===========
+E2     South-west corner                   MX           North
+E3     South-east corner                   MX           North
+E0     North-west corner                   R0           South
+E1     North edge, one halo from the notch R0           South
+C1     East edge, below the channel        MX           North
+C0     East edge, under the notch          R0           South
+=====  ==================================  ===========  ===========
 
 Chain pins are on Metal3 at identical offsets on the west and east edges,
 below the notch. The AXI4-Lite, clock, reset and test pins are on Metal2 on
-the south edge between the bank pairs, with the clock pins near the middle.
+the south edge between E2 and E3, with the clock pins near the middle.
+Signals route on Metal2 to TopMetal1.
 The grid has Metal1 rails joined by via stacks to TopMetal1 vertical straps,
 which are the block's VDD and VSS pins, and Metal5 horizontal straps over each
 SRAM that join its Metal4 supply pins to the TopMetal1 straps. Nothing is

@@ -88,13 +88,11 @@ detailed_placement
 # branch of their own once the register trees stand.
 set clock_net  [[$block findBTerm clk] getNet]
 set sram_pins  {}
-dict for {pair plan} $macro_pairs {
-    foreach side {upper lower} {
-        foreach iterm [[find_inst $block [dict get $plan $side]] getITerms] {
-            if {[$iterm getNet] ne $clock_net} continue
-            dict lappend sram_pins $pair $iterm
-            $iterm disconnect
-        }
+dict for {name plan} $macro_plan {
+    foreach iterm [[find_inst $block [dict get $plan inst]] getITerms] {
+        if {[$iterm getNet] ne $clock_net} continue
+        dict lappend sram_pins $name $iterm
+        $iterm disconnect
     }
 }
 
@@ -126,11 +124,102 @@ puts "Register trees as built"
 puts [clock_latencies]
 
 # ------------------------------------------------------------------------------
+# Latency trim
+# ------------------------------------------------------------------------------
+
+# The tree builder pads the shallow branches with delay buffers up to its
+# deepest one, and does so coarsely, so that a few branches end well past
+# the mean. Each round takes the latest register, walks its clock path back
+# towards the port and removes the delay buffer nearest to the register
+# whose removal keeps every register below it at or after the earliest
+# arrival of the tree. The spread of the tree can only shrink.
+set trim_target 2.55
+set trim_step   0.12
+
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { return [$candidate getInst] }
+    }
+    return ""
+}
+
+proc clock_sinks {inst} {
+    set sinks {}
+    set net [[$inst findITerm X] getNet]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set output [expr {[$load findITerm X] ne "NULL" ? [$load findITerm X] : [$load findITerm GCLK]}]
+            if {$output ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+                # Dummy loads of the tree builder drive nothing
+                if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            } else {
+                lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+proc trim_round {target step} {
+    set block [ord::get_db_block]
+    lassign [::clock_arrival::measure clk] name pins means
+    set arrivals {}
+    set latest 0.0
+    dict for {pin corners} $pins {
+        set iterm   [sta::sta_to_db_pin $pin]
+        set arrival [expr {1e9 * [dict get $corners slow]}]
+        dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $arrival
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_iterm $iterm
+        }
+    }
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    if {$latest <= $target} { return 0 }
+
+    set iterm $latest_iterm
+    while {[set driver [clock_driver $iterm]] ne ""} {
+        if {[string match delaybuf* [$driver getName]]} {
+            set lowest [tcl::mathfunc::min {*}[lmap sink [clock_sinks $driver] {
+                expr {[dict exists $arrivals $sink] ? [dict get $arrivals $sink] : 1e9}
+            }]]
+            if {$lowest - $step >= $earliest} {
+                set input  [[$driver findITerm A] getNet]
+                set output [[$driver findITerm X] getNet]
+                foreach load [$output getITerms] {
+                    if {[$load getInst] eq $driver} continue
+                    $load disconnect
+                    $load connect $input
+                }
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $output
+                return 1
+            }
+        }
+        set iterm [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
+    }
+    return 0
+}
+
+set trimmed 0
+while {[trim_round $trim_target $trim_step]} {
+    incr trimmed
+    estimate_parasitics -placement
+}
+puts "Trees after removing $trimmed delay buffers"
+puts [clock_latencies]
+
+# ------------------------------------------------------------------------------
 # SRAM clock branches
 # ------------------------------------------------------------------------------
 
-# Each macro pair gets a chain of repeaters from the clock port to its channel,
-# whose last buffer drives the clock pins of both macros. Buffers are then
+# Each macro gets a chain of repeaters from the clock port to its pin edge,
+# whose last buffer drives its clock pins. Buffers are then
 # added at the channel end until the pins are clocked sram_advance ahead of
 # the registers' mean arrival at the slow corner. The early clock meets the
 # SRAM input hold, so no delay cells are needed on the address and data pins.
@@ -173,7 +262,7 @@ set port_x   [$port_box xCenter]
 set port_y   [expr {[$port_box yMax] + [lindex [to_dbu 15.0] 0]}]
 set spacing  [lindex [to_dbu $repeater_spacing] 0]
 
-dict for {pair pins} $sram_pins {
+dict for {macro pins} $sram_pins {
     lassign [pin_centre $pins] end_x end_y
 
     # Repeaters up the port's column, then along the channel
@@ -190,7 +279,7 @@ dict for {pair pins} $sram_pins {
             set x [expr {$port_x + ($end_x > $port_x ? 1 : -1) * ($walked - $rise)}]
             set y $end_y
         }
-        set name   "sram_clock_${pair}_$i"
+        set name   "sram_clock_${macro}_$i"
         set buffer [place_buffer $name $clock_buffer $x $y]
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block "${name}_net"]
@@ -204,16 +293,16 @@ dict for {pair pins} $sram_pins {
 # Delay at the channel end
 proc tune_branches {} {
     global sram_pins sram_advance sram_tolerance clock_buffer
-    dict for {pair pins} $sram_pins {
+    dict for {macro pins} $sram_pins {
         lassign [pin_centre $pins] x y
         for {set round 0} {$round < 40} {incr round} {
             set error [expr {[mean_arrival clk] - $sram_advance - [sram_arrival $pins]}]
             if {abs($error) <= $sram_tolerance} break
             if {$error < 0} {
-                error "SRAM clock branch $pair arrives [format %.3f [expr {-$error}]] ns late"
+                error "SRAM clock branch $macro arrives [format %.3f [expr {-$error}]] ns late"
             }
             insert_buffer -buffer_cell $clock_buffer -net [[[lindex $pins 0] getNet] getName] \
-                -location [list [to_um $x] [to_um $y]] -buffer_name sram_clock_${pair}_delay
+                -location [list [to_um $x] [to_um $y]] -buffer_name sram_clock_${macro}_delay
         }
     }
 }

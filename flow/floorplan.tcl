@@ -98,11 +98,12 @@ initialize_floorplan \
 # ------------------------------------------------------------------------------
 
 # Metal1 to Metal5 follow the cell grid (0.48 um sites, 0.42 um in a row),
-# which the platform's own tracks miss.
+# which the platform's own tracks miss. TopMetal1 tracks stand at its width
+# plus spacing, since two wires on the LEF pitch of 2.28 um would be too close.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 
 # ------------------------------------------------------------------------------
@@ -144,39 +145,53 @@ foreach layer [$tech getLayers] {
 # Macros
 # ------------------------------------------------------------------------------
 
-dict for {pair plan} $macro_pairs {
-    set upper [find_inst $block [dict get $plan upper]]
-    set lower [find_inst $block [dict get $plan lower]]
-    set width  [to_um [[$upper getMaster] getWidth]]
-    set height [to_um [[$upper getMaster] getHeight]]
-    switch [dict get $plan corner] {
-        south_west { set x $core_x0;                        set y $core_y0 }
-        south_east { set x [expr {$core_x1 - $width}];      set y $core_y0 }
-        north_west { set x $core_x0;                        set y [expr {$core_y1 - 2 * $height - $pair_channel}] }
-    }
+proc macro_size {block name} {
+    set master [[find_inst $block $name] getMaster]
+    return [list [to_um [$master getWidth]] [to_um [$master getHeight]]]
+}
 
-    # The lower macro is mirrored, so that both pin edges face the channel.
-    $lower setOrient MX
-    $lower setLocation [to_dbu $x] [to_dbu $y]
-    $lower setPlacementStatus FIRM
-    $upper setOrient R0
-    $upper setLocation [to_dbu $x] [to_dbu [expr {$y + $height + $pair_channel}]]
-    $upper setPlacementStatus FIRM
+set buffer_height [lindex [macro_size $block [dict get $macro_plan c0 inst]] 1]
+set buffer_y1     [expr {$notch_y0 - $buffer_height}]
+
+dict for {name plan} $macro_plan {
+    lassign [macro_size $block [dict get $plan inst]] width height
+    switch [dict get $plan place] {
+        south_west  { set x $core_x0;                 set y $core_y0 }
+        south_east  { set x [expr {$core_x1 - $width}]; set y $core_y0 }
+        north_west  { set x $core_x0;                 set y [expr {$core_y1 - $height}] }
+        north_notch {
+            set x [expr {$core_x0 + $site_width * floor(($notch_x0 - $macro_halo - $width - $core_x0) / $site_width)}]
+            set y [expr {$core_y1 - $height}]
+        }
+        east_upper  { set x [expr {$core_x1 - $width}]; set y $buffer_y1 }
+        east_lower  { set x [expr {$core_x1 - $width}]; set y [expr {$buffer_y1 - $buffer_channel - $height}] }
+    }
+    set macro [find_inst $block [dict get $plan inst]]
+    $macro setOrient [dict get $plan orient]
+    $macro setLocation {*}[to_dbu [list $x $y]]
+    $macro setPlacementStatus FIRM
 }
 
 # Halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Channel between the channel buffers
+# No route leaves the channel across the macros, only through its mouth. A
+# soft blockage keeps the global placer's other cells out, and the pin-side
+# registers are legalized into it after global placement.
+set lower_box [[find_inst $block [dict get $macro_plan c1 inst]] getBBox]
+set upper_box [[find_inst $block [dict get $macro_plan c0 inst]] getBBox]
+set channel_blockage [odb::dbBlockage_create $block [$lower_box xMin] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin]]
+$channel_blockage setSoft
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
-# Chain pins share one band of the west and east edges, clear of the bank
-# stacks, the channel buffers and the notch.
-set bank_top    [macro_edge $block ymax {u_e0.u_sram.u_macro u_e1.u_sram.u_macro}]
-set buffer_base [macro_edge $block ymin {u_channel_store.u_c1.u_macro}]
-set band_low    [expr {$bank_top + $macro_halo}]
-set band_high   [expr {min($buffer_base - $macro_halo, $notch_y0)}]
+# Chain pins share one band of the west and east edges, between the south
+# banks and the channel buffers.
+set band_low  [expr {[macro_edge $block ymax [dict get $macro_plan e2 inst]] + $macro_halo}]
+set band_high [expr {min([macro_edge $block ymin [dict get $macro_plan c1 inst]] - $macro_halo, $notch_y0)}]
 
 set chain_fields {valid ready}
 for {set i 0} {$i < 24} {incr i} { lappend chain_fields "data\[$i\]" }
@@ -211,7 +226,7 @@ foreach west $west_pins east $east_pins {
     set chain_y0 [expr {$chain_y0 + $chain_pitch}]
 }
 
-# South pins stand between the bank pairs, write channel to the west, read
+# South pins stand between the south banks, write channel to the west, read
 # channel to the east, clocks in the middle.
 set south_pins {}
 foreach pattern {
@@ -226,8 +241,8 @@ foreach pattern {
     }
 }
 
-set west_bank_edge [macro_edge $block xmax {u_e0.u_sram.u_macro}]
-set east_bank_edge [macro_edge $block xmin {u_e1.u_sram.u_macro}]
+set west_bank_edge [macro_edge $block xmax [dict get $macro_plan e2 inst]]
+set east_bank_edge [macro_edge $block xmin [dict get $macro_plan e3 inst]]
 set south_layer [$tech findLayer $south_pin_layer]
 set south_pitch [expr {$south_pin_tracks * [to_um [$south_layer getPitchX]]}]
 set clock_index [lsearch $south_pins clk]

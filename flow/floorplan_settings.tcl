@@ -12,12 +12,19 @@ set core_margin_x      10.08
 set core_margin_y      11.34
 
 # Macros
+# Every macro is flush with a core edge. The bank pairs take the south and
+# north edges with their pin edges facing the core. The channel buffers
+# face each other across a channel on the east edge, right under the notch,
+# so that no route has a reason to cross them.
 set macro_halo         40.0
-set pair_channel       160.0
-set macro_pairs {
-    west_banks      {corner south_west  upper u_e0.u_sram.u_macro            lower u_e2.u_sram.u_macro}
-    east_banks      {corner south_east  upper u_e1.u_sram.u_macro            lower u_e3.u_sram.u_macro}
-    channel_buffers {corner north_west  upper u_channel_store.u_c0.u_macro   lower u_channel_store.u_c1.u_macro}
+set buffer_channel     160.0
+set macro_plan {
+    e2 {inst u_e2.u_sram.u_macro            place south_west  orient MX}
+    e3 {inst u_e3.u_sram.u_macro            place south_east  orient MX}
+    e0 {inst u_e0.u_sram.u_macro            place north_west  orient R0}
+    e1 {inst u_e1.u_sram.u_macro            place north_notch orient R0}
+    c1 {inst u_channel_store.u_c1.u_macro   place east_lower  orient MX}
+    c0 {inst u_channel_store.u_c0.u_macro   place east_upper  orient R0}
 }
 
 # Pins
@@ -29,7 +36,7 @@ set pin_depth          1.0
 
 # Layers
 set rail_width         0.44
-set signal_layers      Metal2-Metal5
+set signal_layers      Metal2-TopMetal1
 set top_layer          TopMetal1
 
 # Scan

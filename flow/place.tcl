@@ -18,59 +18,97 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Pin-side registers
 # ------------------------------------------------------------------------------
 
-# Every flip-flop wired straight to the SRAM pins of one pair starts at its
-# pins, moved into the pair's channel, and holds that place through global
-# placement. The detailed placer then puts it on the nearest free site.
-# Flip-flops that serve both pairs are left to the placer.
+# Every flip-flop wired straight to the pins of one macro starts in front of
+# its pins, just outside the halo, and holds that place through global
+# placement. One that serves both channel buffers starts in the middle of
+# their channel. The detailed placer then puts each on the nearest free
+# site. Flip-flops that serve other sets of macros are left to the placer.
 set units      [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo       [expr {round($macro_halo * $units)}]
 set pins       {}
-set pairs      {}
-dict for {pair plan} $macro_pairs {
-    foreach side {upper lower} {
-        set macro [find_inst $block [dict get $plan $side]]
-        foreach pin [$macro getITerms] {
-            set net [$pin getNet]
-            if {$net eq "NULL" || [[$pin getMTerm] getSigType] ne "SIGNAL"} continue
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[is_flop $inst] && [[$iterm getMTerm] getName] in {D Q}} {
-                    dict lappend pins $inst [[$pin getBBox] xCenter] [[$pin getBBox] yCenter]
-                    dict set pairs $inst $pair 1
-                }
+set owners     {}
+dict for {name plan} $macro_plan {
+    set macro [find_inst $block [dict get $plan inst]]
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [[$pin getMTerm] getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[is_flop $inst] && [[$iterm getMTerm] getName] in {D Q}} {
+                dict lappend pins $inst [[$pin getBBox] xCenter]
+                dict set owners $inst $name 1
             }
         }
     }
 }
 
+set channel_low    [[[find_inst $block [dict get $macro_plan c1 inst]] getBBox] yMax]
+set channel_high   [[[find_inst $block [dict get $macro_plan c0 inst]] getBBox] yMin]
+set channel_middle [expr {($channel_low + $channel_high - $row_height) / 2}]
+
 set pin_side {}
 dict for {inst points} $pins {
-    if {[dict size [dict get $pairs $inst]] > 1} continue
-    set plan  [dict get $macro_pairs [dict keys [dict get $pairs $inst]]]
-    set lower [[find_inst $block [dict get $plan lower]] getBBox]
-    set upper [[find_inst $block [dict get $plan upper]] getBBox]
-    set low   [expr {[$lower yMax] + round($macro_halo * $units)}]
-    set high  [expr {[$upper yMin] - round($macro_halo * $units) - $row_height}]
-    set x 0
-    set y 0
-    foreach {pin_x pin_y} $points {
-        incr x $pin_x
-        incr y $pin_y
+    set served [lsort [dict keys [dict get $owners $inst]]]
+    if {$served eq {c0 c1}} {
+        set y $channel_middle
+    } elseif {[llength $served] == 1} {
+        set plan [dict get $macro_plan $served]
+        set box  [[find_inst $block [dict get $plan inst]] getBBox]
+        if {[dict get $plan orient] eq "MX"} {
+            set y [expr {[$box yMax] + $halo}]
+        } else {
+            set y [expr {[$box yMin] - $halo - $row_height}]
+        }
+    } else {
+        continue
     }
-    set count [expr {[llength $points] / 2}]
-    $inst setLocation [expr {$x / $count}] [expr {min(max($y / $count, $low), $high)}]
+    set x 0
+    foreach pin_x $points {
+        incr x $pin_x
+    }
+    $inst setLocation [expr {$x / [llength $points]}] $y
     $inst setPlacementStatus FIRM
     lappend pin_side $inst
 }
-puts "[llength $pin_side] pin-side registers, [expr {[dict size $pins] - [llength $pin_side]}] serving both pairs"
+puts "[llength $pin_side] pin-side registers, [expr {[dict size $pins] - [llength $pin_side]}] left to the placer"
 
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density 0.60 -skip_io
+# At 0.50 the logic spreads over most of the open core. Denser, the block's
+# middle runs out of vertical tracks in global routing.
+global_placement -timing_driven -density 0.50 -skip_io
 foreach inst $pin_side {
     $inst setPlacementStatus PLACED
+}
+
+# The channel's soft blockage has kept the other cells out. The detailed
+# placer would treat it as a hard one and push the pin-side registers out.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
+
+# The global placer can leave a cell deep inside the notch, beyond the
+# detailed placer's search. Such a cell moves to the nearest notch edge.
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} { set notch $box }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set into_x [expr {$x + [[$inst getMaster] getWidth] - [$notch xMin]}]
+    set into_y [expr {$y + [[$inst getMaster] getHeight] - [$notch yMin]}]
+    if {$into_x <= 0 || $into_y <= 0} continue
+    if {$into_x < $into_y} {
+        $inst setLocation [expr {$x - $into_x}] $y
+    } else {
+        $inst setLocation $x [expr {$y - $into_y}]
+    }
+    puts "[$inst getName] moved out of the notch"
 }
 
 stitch_scan_chains $scan_chains $axi_scan_chain

@@ -27,7 +27,10 @@ opt -purge
 
 # Clock gates
 # Each group of registers with a common enable gets one gate. Its test enable
-# is tied low here and joined to scan_en in the floorplan stage.
+# is tied low here and joined to scan_en in the floorplan stage. Registers
+# behind the SISOs' own gates keep their enables as logic, because a second
+# gate in series made that branch the deepest of the tree by 0.5 ns.
+dffunmap -ce-only t:\$_*DFF* w:clk w:s_axi_aclk %u %co1 %d
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE \
     -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 

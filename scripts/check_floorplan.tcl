@@ -193,31 +193,42 @@ proc pin_edge {inst} {
     return [expr {$bottom ? "south" : "north"}]
 }
 
+# Each macro is flush with the core edges that its place names, in the
+# planned orientation, and its pin edge faces the core or, for the channel
+# buffers, the channel between them.
 set macro_boxes {}
-dict for {pair plan} $macro_pairs {
-    set upper [macro $block [dict get $plan upper]]
-    set lower [macro $block [dict get $plan lower]]
-    if {$upper eq "" || $lower eq ""} {
-        verdict 0 "$pair: macros [dict get $plan upper] and [dict get $plan lower] found"
+set boxes {}
+dict for {name plan} $macro_plan {
+    set macro [macro $block [dict get $plan inst]]
+    if {$macro eq ""} {
+        verdict 0 "$name: macro [dict get $plan inst] found"
         continue
     }
-    lassign [box_um [$upper getBBox]] ux0 uy0 ux1 uy1
-    lassign [box_um [$lower getBBox]] lx0 ly0 lx1 ly1
-    lappend macro_boxes [list $ux0 $uy0 $ux1 $uy1] [list $lx0 $ly0 $lx1 $ly1]
+    set box [box_um [$macro getBBox]]
+    lassign $box x0 y0 x1 y1
+    lappend macro_boxes $box
+    dict set boxes $name $box
 
-    verdict [expr {[$upper getOrient] eq "R0" && [$lower getOrient] eq "MX"}] \
-        "$pair: upper [$upper getOrient], lower [$lower getOrient] (R0 over MX)"
-    verdict [expr {[pin_edge $upper] eq "south" && [pin_edge $lower] eq "north"}] \
-        "$pair: pin edges face the channel"
-    verdict [expr {abs(($uy0 - $ly1) - $pair_channel) < 0.01 && abs($ux0 - $lx0) < 0.01}] \
-        [format "%s: channel %.2f um (%.0f)" $pair [expr {$uy0 - $ly1}] $pair_channel]
+    set orient [dict get $plan orient]
+    verdict [expr {[$macro getOrient] eq $orient}] "$name: orientation [$macro getOrient] ($orient planned)"
 
-    switch [dict get $plan corner] {
-        south_west { set flush [expr {abs($lx0 - $core_x0) < 0.01 && abs($ly0 - $core_y0) < 0.01}] }
-        south_east { set flush [expr {abs($lx1 - $core_x1) < 0.01 && abs($ly0 - $core_y0) < 0.01}] }
-        north_west { set flush [expr {abs($ux0 - $core_x0) < 0.01 && abs($uy1 - $core_y1) < 0.01}] }
-    }
-    verdict $flush "$pair: flush with the core at the [dict get $plan corner] corner"
+    set place [dict get $plan place]
+    set facing [dict get {south_west north south_east north north_west south north_notch south
+        east_lower north east_upper south} $place]
+    verdict [expr {[pin_edge $macro] eq $facing}] "$name: pin edge faces $facing"
+
+    set flush_edges [expr {[string match *west $place] ? abs($x0 - $core_x0) < 0.01 : 1}]
+    if {[string match south* $place]} { set flush_edges [expr {$flush_edges && abs($y0 - $core_y0) < 0.01}] }
+    if {[string match north* $place]} { set flush_edges [expr {$flush_edges && abs($y1 - $core_y1) < 0.01}] }
+    if {[string match *east* $place]} { set flush_edges [expr {$flush_edges && abs($x1 - $core_x1) < 0.01}] }
+    if {$place eq "east_upper"}       { set flush_edges [expr {$flush_edges && abs($y1 - $notch_y0) < 0.01}] }
+    if {$place eq "north_notch"}      { set flush_edges [expr {$flush_edges && $x1 <= $notch_x0 - $macro_halo && $x1 > $notch_x0 - $macro_halo - 0.48}] }
+    verdict $flush_edges [format "%s: %s at %.2f %.2f %.2f %.2f um" $name $place {*}$box]
+}
+
+if {[dict exists $boxes c0] && [dict exists $boxes c1]} {
+    set gap [expr {[lindex [dict get $boxes c0] 1] - [lindex [dict get $boxes c1] 3]}]
+    verdict [expr {abs($gap - $buffer_channel) < 0.01}] [format "channel between the channel buffers %.2f um (%.0f)" $gap $buffer_channel]
 }
 
 # Halos
@@ -283,8 +294,8 @@ foreach bterm [$block getBTerms] {
 verdict [expr {![llength $misplaced]}] "chain pins west and east on $chain_pin_layer below the notch, others south on $south_pin_layer [lrange $misplaced 0 4]"
 verdict [expr {![llength $offsets]}] "each chain input at the offset and layer of its output [lrange $offsets 0 4]"
 
-set west_banks [macro $block [dict get $macro_pairs west_banks upper]]
-set east_banks [macro $block [dict get $macro_pairs east_banks upper]]
+set west_banks [macro $block [dict get $macro_plan e2 inst]]
+set east_banks [macro $block [dict get $macro_plan e3 inst]]
 set band_x0 [um [[$west_banks getBBox] xMax]]
 set band_x1 [um [[$east_banks getBBox] xMin]]
 set outside {}
@@ -292,7 +303,7 @@ foreach pin $south_pins {
     lassign $pin name x
     if {$x < $band_x0 || $x > $band_x1} { lappend outside $name }
 }
-verdict [expr {![llength $outside]}] [format "south pins between the bank pairs (%.1f to %.1f um) %s" $band_x0 $band_x1 [lrange $outside 0 4]]
+verdict [expr {![llength $outside]}] [format "south pins between the south banks (%.1f to %.1f um) %s" $band_x0 $band_x1 [lrange $outside 0 4]]
 
 set middle [expr {($band_x0 + $band_x1) / 2}]
 set off_middle {}
