@@ -14,10 +14,10 @@ HCCC Decoder Macro: Design Review Results
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second set of cases, read from the plan and the requirements, was entered
-later as R14 to R17. R18 was found by the model, and R19 by a review of the
-change that R18 made. Every finding below held for the plan, and the
-specification carries its fix. The bench runs are named as in the
-testbench's run list.
+later as R14 to R17. R18 was found by the model, R19 by a review of the
+change that R18 made, and R20 by a review of the placed floorplan. Every
+finding below held when it was found, and the specification carries its
+fix. The bench runs are named as in the testbench's run list.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,20 @@ testbench's run list.
        FIFOs are deep enough that B never waits.
      - Unit test of the extrinsic access unit at full rate, and the
        ``workload`` frame_cycles
+
+   * - R20
+     - ``llr_out_ready`` decides the west register's load in the same cycle,
+       so the west, skid and east registers of the LLR chain form one loop of
+       control and are placed mid-block, 1.5 to 1.65 mm from the chain pins.
+       The decoded chain sits 2.3 mm from its east pins. ``llr_out_ready`` to
+       ``llr_out_data`` takes 4.42 ns inside the block, 0.003 ns short at
+       placement.
+     - High
+     - Each chain has a west stage and an east stage with a skid register
+       each. A transfer enters the east stage only while its skid register
+       is empty, so the ready inputs reach only east-stage registers and the
+       pass-through stays at 2 cycles.
+     - Bench run ``passthrough`` and the placed timing of the chain ports
 
 2 Not adopted
 =============

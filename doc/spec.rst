@@ -347,13 +347,23 @@ exactly 4 cycles after it is issued.
 4.4 Channel store, loader and chains
 ------------------------------------
 
-``hccc_llr_chain`` holds the west register (skid buffer), the tag filter and
-the east register. ``hccc_llr_loader`` opens frames, takes the frame's
-configuration, and packs transfers into 60-bit words for
-``hccc_channel_store``, which owns the two single-port SRAMs and serves SISO
-A's (u, pA) stream and the inner SISO's y stream from the buffer being
-decoded. ``hccc_dec_chain`` merges the bytes of ``hccc_hard_out`` into the
-decoded-bit chain and gives passing bytes priority.
+``hccc_llr_chain`` has a west stage and an east stage. The west stage holds
+the west register with its skid register and the tag filter, and the east
+stage holds the east register with a skid register of its own. A transfer
+moves from the west register to the east register only while the east skid
+register is empty, so that register is also the room indication for the west
+stage. The west ports and the west-stage registers therefore depend on no
+east port, and the ready input drives only east-stage registers. Each stage
+can be placed at its own edge, and the crossing between them is register to
+register. The pass-through is 2 cycles, because the east skid register
+fills only after the east side has stalled.
+
+``hccc_llr_loader`` opens frames, takes the frame's configuration, and packs
+transfers into 60-bit words for ``hccc_channel_store``, which owns the two
+single-port SRAMs and serves SISO A's (u, pA) stream and the inner SISO's y
+stream from the buffer being decoded. ``hccc_dec_chain`` has the same two
+stages. It merges the bytes of ``hccc_hard_out`` into its east stage and
+gives passing bytes priority.
 
 4.5 Scheduler
 -------------

@@ -39,45 +39,54 @@ module hccc_dec_chain (
     reg       west_last;
     reg [1:0] west_tag;
 
+    reg       west_skid_valid;
+    reg [7:0] west_skid_data;
+    reg       west_skid_first;
+    reg       west_skid_last;
+    reg [1:0] west_skid_tag;
+
+    reg       east_skid_valid;
+    reg       east_skid_own;
+    reg [7:0] east_skid_data;
+    reg       east_skid_first;
+    reg       east_skid_last;
+    reg [1:0] east_skid_tag;
+
     reg       out_own;
 
-    reg       skid_valid;
-    reg [7:0] skid_data;
-    reg       skid_first;
-    reg       skid_last;
-    reg [1:0] skid_tag;
+    // =========================================================================
+    // West stage
+    // =========================================================================
 
     wire in_transfer;
-    wire east_load;
     wire pass;
     wire west_refill;
-    wire skid_next;
+    wire west_skid_next;
 
-    // Handshakes, passing bytes first
-    assign in_transfer = in_valid & in_ready;
-    assign east_load   = out_ready | ~out_valid;
-    assign pass        = west_valid & east_load;
-    assign own_take    = own_valid & ~west_valid & east_load;
-    assign west_refill = ~west_valid | pass;
-    assign skid_next   = skid_valid ? ~west_refill : (in_transfer & ~west_refill);
+    // Handshakes, passing bytes first. A byte enters the east stage only
+    // while its skid register is empty, so out_ready never reaches the west
+    // stage or the hard-output FIFO in the same cycle.
+    assign in_transfer    = in_valid & in_ready;
+    assign pass           = west_valid & ~east_skid_valid;
+    assign own_take       = own_valid & ~west_valid & ~east_skid_valid;
+    assign west_refill    = ~west_valid | pass;
+    assign west_skid_next = west_skid_valid ? ~west_refill : (in_transfer & ~west_refill);
 
     // West register
     always @(posedge clk) begin
         if (reset)
             west_valid <= 1'b0;
         else if (west_refill)
-            west_valid <= skid_valid | in_transfer;
+            west_valid <= west_skid_valid | in_transfer;
     end
 
-    // Data registers load only with a byte, so the east outputs hold their
-    // last byte while valid is low
     always @(posedge clk) begin
-        if (west_refill & (skid_valid | in_transfer)) begin
-            if (skid_valid) begin
-                west_data  <= skid_data;
-                west_first <= skid_first;
-                west_last  <= skid_last;
-                west_tag   <= skid_tag;
+        if (west_refill & (west_skid_valid | in_transfer)) begin
+            if (west_skid_valid) begin
+                west_data  <= west_skid_data;
+                west_first <= west_skid_first;
+                west_last  <= west_skid_last;
+                west_tag   <= west_skid_tag;
             end else begin
                 west_data  <= in_data;
                 west_first <= in_first;
@@ -87,20 +96,20 @@ module hccc_dec_chain (
         end
     end
 
-    // Skid register
+    // West skid register
     always @(posedge clk) begin
         if (reset)
-            skid_valid <= 1'b0;
+            west_skid_valid <= 1'b0;
         else
-            skid_valid <= skid_next;
+            west_skid_valid <= west_skid_next;
     end
 
     always @(posedge clk) begin
-        if (in_transfer & ~skid_valid) begin
-            skid_data  <= in_data;
-            skid_first <= in_first;
-            skid_last  <= in_last;
-            skid_tag   <= in_tag;
+        if (in_transfer & ~west_skid_valid) begin
+            west_skid_data  <= in_data;
+            west_skid_first <= in_first;
+            west_skid_last  <= in_last;
+            west_skid_tag   <= in_tag;
         end
     end
 
@@ -108,17 +117,42 @@ module hccc_dec_chain (
         if (reset)
             in_ready <= 1'b0;
         else
-            in_ready <= ~skid_next;
+            in_ready <= ~west_skid_next;
     end
+
+    // =========================================================================
+    // East stage
+    // =========================================================================
+
+    wire       east_load;
+    wire       enter;
+    wire       east_skid_next;
+    wire [7:0] enter_data;
+    wire       enter_first;
+    wire       enter_last;
+    wire [1:0] enter_tag;
+
+    // Handshakes
+    assign east_load      = out_ready | ~out_valid;
+    assign enter          = pass | own_take;
+    assign east_skid_next = ~east_load & (east_skid_valid | enter);
+
+    // Byte entering from the west register or the FIFO
+    assign enter_data  = west_valid ? west_data : own_data;
+    assign enter_first = west_valid ? west_first : own_first;
+    assign enter_last  = west_valid ? west_last : own_last;
+    assign enter_tag   = west_valid ? west_tag : own_tag;
 
     // East register
     always @(posedge clk) begin
         if (reset)
             out_valid <= 1'b0;
         else if (east_load)
-            out_valid <= west_valid | own_valid;
+            out_valid <= east_skid_valid | enter;
     end
 
+    // Data registers load only with a byte, so the east outputs hold their
+    // last byte while valid is low
     always @(posedge clk) begin
         if (reset) begin
             out_data  <= 8'd0;
@@ -126,19 +160,46 @@ module hccc_dec_chain (
             out_last  <= 1'b0;
             out_tag   <= 2'd0;
             out_own   <= 1'b0;
-        end else if (pass | own_take) begin
-            out_own <= ~west_valid;
-            if (west_valid) begin
-                out_data  <= west_data;
-                out_first <= west_first;
-                out_last  <= west_last;
-                out_tag   <= west_tag;
+        end else if (east_load & (east_skid_valid | enter)) begin
+            if (east_skid_valid) begin
+                out_data  <= east_skid_data;
+                out_first <= east_skid_first;
+                out_last  <= east_skid_last;
+                out_tag   <= east_skid_tag;
+                out_own   <= east_skid_own;
             end else begin
-                out_data  <= own_data;
-                out_first <= own_first;
-                out_last  <= own_last;
-                out_tag   <= own_tag;
+                out_data  <= enter_data;
+                out_first <= enter_first;
+                out_last  <= enter_last;
+                out_tag   <= enter_tag;
+                out_own   <= ~west_valid;
             end
+        end
+    end
+
+    // East skid register
+    always @(posedge clk) begin
+        if (reset)
+            east_skid_valid <= 1'b0;
+        else
+            east_skid_valid <= east_skid_next;
+    end
+
+    // The skid data load with every byte that enters, to keep out_ready off
+    // their enables. They are read only while east_skid_valid is 1.
+    always @(posedge clk) begin
+        if (reset)
+            east_skid_own <= 1'b0;
+        else if (enter)
+            east_skid_own <= ~west_valid;
+    end
+
+    always @(posedge clk) begin
+        if (enter) begin
+            east_skid_data  <= enter_data;
+            east_skid_first <= enter_first;
+            east_skid_last  <= enter_last;
+            east_skid_tag   <= enter_tag;
         end
     end
 

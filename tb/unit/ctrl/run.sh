@@ -53,9 +53,9 @@ done
 
 mutants=(
     "tb_llr_chain|hccc_llr_chain|s/assign own_valid     = west_valid \& (own_open | own_committed);/assign own_valid = west_valid \& own_committed;/"
-    "tb_llr_chain|hccc_llr_chain|s/assign east_load   = out_ready | ~out_valid;/assign east_load = out_ready;/"
-    "tb_llr_chain|hccc_llr_chain|s/end else if (pass) begin/end else if (east_load) begin/"
-    "tb_dec_chain|hccc_dec_chain|s/assign own_take    = own_valid \& ~west_valid \& east_load;/assign own_take = own_valid \& east_load;/"
+    "tb_llr_chain|hccc_llr_chain|s/assign east_load      = out_ready | ~out_valid;/assign east_load = out_ready;/"
+    "tb_llr_chain|hccc_llr_chain|s/end else if (east_load \& (east_skid_valid | pass)) begin/end else if (east_load) begin/"
+    "tb_dec_chain|hccc_dec_chain|s/assign own_take       = own_valid \& ~west_valid \& ~east_skid_valid;/assign own_take = own_valid \& ~east_skid_valid;/"
     "tb_llr_loader|hccc_llr_loader|s/? own_data\[11:0\] : pair_words/? own_data[23:12] : pair_words/"
     "tb_llr_loader|hccc_llr_loader|s/tail_pending  <= group_done \& y_pending;/tail_pending <= 1'b0;/"
     "tb_llr_loader|hccc_llr_loader|s/assign waits           = own_first \& committed_match \& ~frame_open \& ~buffer_free;/assign waits = 1'b0;/"

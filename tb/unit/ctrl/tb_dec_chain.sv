@@ -84,7 +84,7 @@ module tb_dec_chain;
 
     always @(posedge clk) begin
         reg [43:0] head;
-        reg        east_load;
+        reg        east_room;
         cycle = cycle + 1;
         if (reset) begin
             if (reset_seen && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
@@ -108,7 +108,10 @@ module tb_dec_chain;
             if (out_valid && out_ready)
                 east_held = {out_last, out_first, out_tag, out_data};
             reset_seen = 1'b0;
-            east_load  = out_ready || !out_valid;
+
+            // The east stage holds two bytes, and takes one while its skid
+            // register is empty
+            east_room = (passed_east.size() < 2);
 
             // Own last byte leaving the east edge
             if (own_last_sent !== (out_valid && out_ready && out_tag == 2'd3 && out_last)) begin
@@ -143,13 +146,13 @@ module tb_dec_chain;
             end
 
             // Merge, passing bytes first
-            if (waiting.size() != 0 && east_load) begin
+            if (waiting.size() != 0 && east_room) begin
                 passed_east.push_back(waiting.pop_front());
                 if (own_take) begin
                     $display("ERROR cycle %0d: own byte taken beside a passing byte", cycle);
                     errors = errors + 1;
                 end
-            end else if (own_valid && east_load) begin
+            end else if (own_valid && east_room) begin
                 if (!own_take) begin
                     $display("ERROR cycle %0d: own byte not taken into a free east register", cycle);
                     errors = errors + 1;

@@ -79,6 +79,7 @@ module tb_llr_chain;
     always @(posedge clk) begin
         reg [63:0] head;
         reg        expected_own;
+        reg        east_room;
         cycle = cycle + 1;
         if (reset) begin
             // Synchronous reset, so the outputs fall one edge after it rises
@@ -103,6 +104,11 @@ module tb_llr_chain;
             if (out_valid && out_ready)
                 east_held = {out_first, out_tag, out_data};
             reset_seen = 1'b0;
+
+            // The east stage holds two transfers, and takes one while its
+            // skid register is empty
+            east_room = (passed.size() < 2);
+
             // East edge
             if (out_valid && out_ready) begin
                 if (passed.size() == 0) begin
@@ -141,7 +147,7 @@ module tb_llr_chain;
                         void'(waiting.pop_front());
                         own_count = own_count + 1;
                     end
-                end else if (out_ready || !out_valid) begin
+                end else if (east_room) begin
                     void'(waiting.pop_front());
                     passed.push_back(head);
                 end
