@@ -15,8 +15,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second set of cases, read from the plan and the requirements, was entered
 later as R14 to R17. R18 was found by the model, and R19 by a review of the
-change that R18 made. Every finding below held for the plan, and the
-specification carries its fix. The bench runs are named as in the
+change that R18 made. R20 was found by global routing, and R21 to R24 by a
+review of the floorplan that R20 brought. Every finding below held for the
+plan, and the specification carries its fix unless the fix is given as
+open. The bench runs are named as in the
 testbench's run list.
 
 .. list-table::
@@ -172,6 +174,55 @@ testbench's run list.
        FIFOs are deep enough that B never waits.
      - Unit test of the extrinsic access unit at full rate, and the
        ``workload`` frame_cycles
+
+   * - R20
+     - With the macros in three face-to-face pairs, the pairs' channels and
+       the logic south of them could leave only through two north-south
+       passages about 700 um wide. Global routing overflowed at 24,035 to
+       26,665 gcell edges, nearly all vertical, over the upper macros and
+       in the passages.
+     - High
+     - Every macro stands on a core edge with its pin edge facing the core,
+       the channel buffers face each other under the notch, and signals
+       route up to TopMetal1 (section 9).
+     - Runs grt-edges and route-edges
+
+   * - R21
+     - E0's clock pins are 2,111 um from the clock pin. With sg13g2_buf_8
+       repeaters every 400 um its branch arrived 0.40 ns after the planned
+       1.0 ns advance, and the clock-tree stage stopped.
+     - High
+     - Repeaters of sg13g2_buf_16 every 600 um, and a branch is accepted
+       from 0.82 ns of advance up, inside the 0.8 to 1.2 ns of R11.
+     - Run cts-edges and the clock check at every corner
+
+   * - R22
+     - The chain registers sit in the middle of the block, because the east
+       side's ready decides the west register's load in the same cycle.
+       llr_out_ready to llr_out_data takes 4.42 ns inside the block, against
+       about 1 ns planned, and misses by 0.003 ns at placement.
+     - High
+     - Open. Each chain gets a registered east stage with a skid buffer of
+       its own, so that no path crosses the block, at the same pass-through
+       latency.
+     - Bench run ``passthrough`` and the chain port paths of the routed run
+
+   * - R23
+     - The AXI registers are placed about 1.17 mm north of the south pins.
+       s_axi_wdata[4] to stage_pi2_f1[2] keeps 0.004 ns of slack at
+       placement, and its input buffer drives 0.275 pF.
+     - Medium
+     - Open. A register stage at the south pins, or a placement region for
+       the AXI front end.
+     - AXI port paths of the routed run
+
+   * - R24
+     - C0's top Metal5 strap of the SRAM grid ends 0.16 um above the macro,
+       inside the drawn notch, though clear of the notch in the abstract.
+     - Low
+     - Open. The SRAM grid offset is to keep the last strap inside C0, and
+       the floorplan check is to test the drawn notch.
+     - Floorplan check
 
 2 Not adopted
 =============

@@ -219,11 +219,15 @@ puts [clock_latencies]
 # ------------------------------------------------------------------------------
 
 # Each macro gets a chain of repeaters from the clock port to its pin edge,
-# whose last buffer drives its clock pins. Buffers are then
-# added at the channel end until the pins are clocked sram_advance ahead of
-# the registers' mean arrival at the slow corner. The early clock meets the
-# SRAM input hold, so no delay cells are needed on the address and data pins.
+# whose last buffer drives its clock pins. Buffers are then added at the
+# pin edge until the pins are clocked sram_advance ahead of the registers'
+# mean arrival at the slow corner. The early clock meets the SRAM input hold,
+# so no delay cells are needed on the address and data pins. The north
+# banks lie 2.1 mm from the port, and only strong repeaters 600 um apart
+# reach them in time.
 set clock_buffer   sg13g2_buf_8
+set branch_buffer  sg13g2_buf_16
+set branch_spacing 600.0
 set sram_advance   1.0
 set sram_tolerance 0.06
 
@@ -260,12 +264,12 @@ proc place_buffer {name master x y} {
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x   [$port_box xCenter]
 set port_y   [expr {[$port_box yMax] + [lindex [to_dbu 15.0] 0]}]
-set spacing  [lindex [to_dbu $repeater_spacing] 0]
+set spacing  [lindex [to_dbu $branch_spacing] 0]
 
 dict for {macro pins} $sram_pins {
     lassign [pin_centre $pins] end_x end_y
 
-    # Repeaters up the port's column, then along the channel
+    # Repeaters up the port's column, then along the pin edge
     set rise   [expr {abs($end_y - $port_y)}]
     set length [expr {$rise + abs($end_x - $port_x)}]
     set count  [expr {max(1, int(ceil(double($length) / $spacing)))}]
@@ -280,7 +284,7 @@ dict for {macro pins} $sram_pins {
             set y $end_y
         }
         set name   "sram_clock_${macro}_$i"
-        set buffer [place_buffer $name $clock_buffer $x $y]
+        set buffer [place_buffer $name $branch_buffer $x $y]
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block "${name}_net"]
         [$buffer findITerm X] connect $net
@@ -290,16 +294,22 @@ dict for {macro pins} $sram_pins {
     }
 }
 
-# Delay at the channel end
+# Delay at the pin edge
+# A branch that cannot reach the planned advance is accepted down to the
+# least advance, which keeps 20 ps from the 0.8 ns bound.
+set least_advance 0.82
+
 proc tune_branches {} {
-    global sram_pins sram_advance sram_tolerance clock_buffer
+    global sram_pins sram_advance sram_tolerance least_advance clock_buffer
     dict for {macro pins} $sram_pins {
         lassign [pin_centre $pins] x y
         for {set round 0} {$round < 40} {incr round} {
-            set error [expr {[mean_arrival clk] - $sram_advance - [sram_arrival $pins]}]
+            set advance [expr {[mean_arrival clk] - [sram_arrival $pins]}]
+            set error   [expr {$advance - $sram_advance}]
             if {abs($error) <= $sram_tolerance} break
             if {$error < 0} {
-                error "SRAM clock branch $macro arrives [format %.3f [expr {-$error}]] ns late"
+                if {$advance >= $least_advance} break
+                error "SRAM clock branch $macro arrives [format %.3f [expr {$least_advance - $advance}]] ns late"
             }
             insert_buffer -buffer_cell $clock_buffer -net [[[lindex $pins 0] getNet] getName] \
                 -location [list [to_um $x] [to_um $y]] -buffer_name sram_clock_${macro}_delay

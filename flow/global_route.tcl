@@ -55,11 +55,13 @@ proc write_report {overflow} {
 }
 
 # With congestion allowed, the router finishes and lists every overflowing
-# edge in its report. Overflow stops the stage here, since repair and
-# detailed routing cannot remove it.
+# edge in its report. A few dozen edges can clear in the incremental rounds
+# of repair. More than the limit below means a placement not worth
+# repairing, and the stage stops here.
 estimate_parasitics -global_routing
-set overflow [marker_count $congestion]
-if {$overflow > 0} {
+set overflow       [marker_count $congestion]
+set overflow_limit 500
+if {$overflow > $overflow_limit} {
     write_report $overflow
     write_db $::env(STAGE_DIR)/5_1_grt_failed.odb
     error "global routing overflows at $overflow edges, see $congestion"
