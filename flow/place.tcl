@@ -73,6 +73,47 @@ dict for {inst points} $pins {
 }
 puts "[llength $pin_side] pin-side registers, [expr {[dict size $pins] - [llength $pin_side]}] left to the placer"
 
+# Port-side registers
+# Every flip-flop that takes a chain input through at most one gate, or that
+# drives a chain output, starts at its pin and holds that place through
+# global placement. The chains then cross the block only between registers.
+set core [$block getCoreArea]
+set port_side 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(llr|dec)_(in|out)_} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set flops {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+            lappend flops $inst
+            continue
+        }
+        if {[$bterm getIoType] ne "INPUT"} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[is_flop [$load getInst]] && [[$load getMTerm] getName] eq "D"} { lappend flops [$load getInst] }
+            }
+        }
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    foreach flop [lsort -unique $flops] {
+        if {[$flop getPlacementStatus] eq "FIRM"} continue
+        if {[$pin xMin] < [$core xMin]} {
+            set x [$core xMin]
+        } else {
+            set x [expr {[$core xMax] - [[$flop getMaster] getWidth]}]
+        }
+        $flop setLocation $x [$pin yMin]
+        $flop setPlacementStatus FIRM
+        lappend pin_side $flop
+        incr port_side
+    }
+}
+puts "$port_side port-side registers"
+
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
