@@ -131,7 +131,6 @@ ECO_ODB      := build/eco/hccc_decoder.odb
 FINAL_ODB    := build/final/hccc_decoder.odb
 FINAL_DEF    := build/final/hccc_decoder.def
 FINAL_GDS    := build/final/hccc_decoder.gds
-SIGNOFF_SPEF := $(wildcard build/signoff/hccc_decoder/parasitics/*.spef)
 PNR_COMMON   := $(STAGE_COMMON) flow/report.tcl
 
 .PHONY: cts global-route route eco final gds
@@ -177,10 +176,11 @@ $(ROUTED_ODB): $(HASHES)/detail_route.sha
 
 # The stage reads sign-off's parasitics when they belong to this database and
 # extracts its own otherwise. It rewrites the database unchanged when nothing
-# fails.
+# fails. Sign-off's parasitics are no input of the stamp, since a sign-off run
+# writes them and the views would otherwise rebuild the database it judged.
 eco: $(ECO_ODB)
 
-$(HASHES)/eco.sha: $(ROUTED_ODB) $(SIGNOFF_SPEF) flow/eco.tcl $(PNR_COMMON)
+$(HASHES)/eco.sha: $(ROUTED_ODB) flow/eco.tcl $(PNR_COMMON)
 
 $(ECO_ODB): $(HASHES)/eco.sha
 	@mkdir -p $(REPORTS) $(@D)

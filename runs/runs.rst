@@ -20,6 +20,9 @@ place-w16    c33edee  Placement       -0.088    -0.226    -          -         -
 place-w12    d38617a  Placement       -0.044    -0.165    -          -         -      716,627
 cts-w16      f95a4c6  Global route    +0.029    0.000     -0.018     26,665    -      not taken
 grt-density  2028f54  Global route    -0.035    -0.101    -0.132     24,035    -      not taken
+grt-edges    05b8562  Global route    -0.060    -0.165    -          66        -      693,957
+cts-edges    4dcafe6  Clock tree      +0.003    0.000     -0.248     -         -      not taken
+route-edges  547df6a  ECO, GDS        -0.993    -11.243   -0.065     0         0      836,373
 ===========  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
@@ -30,3 +33,9 @@ Records
 * cts-w16: clock trees and a failed global route (``cts_w16.rst``)
 * grt-density: a lower placement density, which did not relieve the overflow
   (``grt_density.rst``)
+* grt-edges: macros on the core edges, judged by global-route probes of the
+  placed design (``grt_edges.rst``). WNS and area are from placement.
+* cts-edges: clock trees without nested gates (``cts_edges.rst``)
+* route-edges: the first routed database, its ECO and the full sign-off run
+  (``route_edges.rst``). DRC is the router's count, and the sign-off figures
+  are in the record.
