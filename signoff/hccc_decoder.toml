@@ -43,9 +43,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "s_axi_aresetn"]
+from   = ["rst_n"]
 modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets during shift"
+reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets during shift; in this mode the command finds no crossing from s_axi_aresetn"
 
 [[crossing]]
 scheme = "reset"
@@ -62,3 +62,19 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the eight scan chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the macro answers OKAY (0) or SLVERR (2) only, so bit 0 of both responses is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[27]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word aligned, so address bits 1:0 are ignored, and no writable register has a field in data bits 15:13 or 31:27"
