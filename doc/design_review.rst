@@ -193,8 +193,10 @@ testbench's run list.
        1.0 ns advance, and the clock-tree stage stopped.
      - High
      - Repeaters of sg13g2_buf_16 every 600 um, and a branch is accepted
-       from 0.82 ns of advance up, inside the 0.8 to 1.2 ns of R11.
-     - Run cts-edges and the clock check at every corner
+       from 0.82 ns of advance up, inside the 0.8 to 1.2 ns of R11. Still
+       open once routed, where E1 leads by 0.691 ns and E3 by 1.244 ns. The
+       branches are to be tuned again on routed parasitics.
+     - Runs cts-edges and route-edges, and the clock check at every corner
 
    * - R22
      - ``llr_out_ready`` decides the west register's load in the same cycle,
