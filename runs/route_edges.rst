@@ -92,3 +92,46 @@ E1's clock branch runs straight up the clock port's column through the
 core and came out 0.5 ns later once routed than its placement estimate,
 which leaves its advance at 0.69 ns, outside the 0.8 to 1.2 ns of R11. The
 branch has to be tuned on routed parasitics, in the ECO stage.
+
+Sign-off
+========
+
+The full run of the command (``signoff run signoff/hccc_decoder.toml``) on
+the final database and GDS of this run, in both modes, gave::
+
+    PASS  equiv        6 of 6 items passed, 74 s
+    PASS  bench        14 of 14 items passed, 84 s
+    PASS  coverage     3 of 3 items passed, 127 s
+    PASS  grid         7 of 7 items passed, 128 s
+    FAIL  electrical   5 of 19 items passed, 142 s
+    FAIL  slack        27 of 30 items passed, 145 s
+            fail setup/func/slow_1p08V_125C: -1.6653 ns (at least 0), u_channel_store.buffer$_SDFFE_PP0P_/Q to u_channel_store.pin_addr0[0]$_DFF_P_/D; 169 of 16316 endpoints miss, by 59.6 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.045144 ns (at least 0), bank_read_data[104]$_DFF_P_/Q to u_hard_out.storage[11][8]$_DFF_P_/SCD; 4 of 16312 endpoints miss, by 0.1361 ns in all
+    PASS  gatesim      20 of 20 items passed, 278 s
+    PASS  power        4 of 4 items passed, 298 s
+    PASS  routing      6 of 6 items passed, 370 s
+    PASS  ir           2 of 2 items passed, 401 s
+    PASS  lvs          11 of 11 items passed, 712 s
+
+Lock, design, size, antenna, placement, parasitics, corners, macros,
+exceptions, constrained, clocks, sdc and rtl passed as well, and mutants
+stayed open at 25 of 30. Structure failed on the always-zero bit 0 of the
+AXI responses and on twelve ignored AXI input bits, and crossings on a
+shift-mode entry for s_axi_aresetn that matched nothing. Both pass in a
+later run of those two checks alone with the entries now in the
+configuration. Sign-off's setup figure is 0.67 ns worse than the ECO's,
+which read the flow's own extraction. Sign-off's slow corner takes the
+extracted capacitance times 1.12, which probably accounts for most of the
+difference. The two causes were not separated.
+
+Every deck of DRC that had finished when this record was written reported
+no marker (front end, back end, wells and five of six sets of extra rules).
+The sixth set was still running after 70 minutes.
+
+The project's own checks on the same database: utilization, four-state
+reset, pass-through, scan shift through all eight chains, the Liberty
+models against extraction (no arc beyond 50 ps at slow, typical or fast),
+two abutted instances (setup and hold met at slow and fast) and the layout
+checks (nothing on TopMetal2 or in the notch) pass. The clock check fails
+at slow on the E1 and E3 branches, as above, and its core insertion delay
+with the views' parasitics is 2.603 ns latest and 2.317 ns mean.
