@@ -35,7 +35,7 @@ database of run route-edges (commit 547df6a).
 | AXI4-Lite ports | 9.0 ns of 16.666 ns outside | s_axi_wdata[2] to stage_pi1_f2[6] misses by 0.392 ns | sign-off slack | Open |
 | Core clock insertion delay | At most 2.7 ns | 2.603 ns latest, 2.317 ns mean, extracted at slow | check-clock | Met |
 | SRAM clock advance | 0.8 to 1.2 ns ahead of the registers | 0.691 ns for E1, 1.244 ns for E3, 0.906 to 1.125 ns for the others | check-clock | Open |
-| Routing | No overflow, no DRC | 0 overflow, 0 router violations | route-edges | Met |
+| Routing | No overflow, no DRC | 0 overflow, 0 router violations, 0 markers in every finished DRC deck, one set of extra rules unfinished | route-edges, sign-off routing, drc | Open |
 | Static IR drop | 3% per rail | Within the limit | sign-off ir | Met |
 | Liberty models | Within 50 ps of extracted timing | 372 boundary figures at each of slow, typ and fast, none beyond 50 ps | check-liberty | Met |
 | Two abutted instances | Setup and hold at slow and fast | Met, worst fast hold 0.252 ns | check-abutment | Met |
