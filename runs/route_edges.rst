@@ -124,9 +124,15 @@ which read the flow's own extraction. Sign-off's slow corner takes the
 extracted capacitance times 1.12, which probably accounts for most of the
 difference. The two causes were not separated.
 
-Every deck of DRC that had finished when this record was written reported
-no marker (front end, back end, wells and five of six sets of extra rules).
-The sixth set was still running after 70 minutes.
+DRC passed with no marker in the main and the extra rules, after 89
+minutes, and the density rules were not run::
+
+    PASS  drc          3 of 3 items passed, 5351 s
+
+The run ended in SIGNOFF FAIL, with structure, crossings, slack, electrical
+and record failed. Record failed because ``runs/signoff.csv`` did not exist
+yet. A run of size, placement, bench, parasitics, slack, power and routing
+with ``--record`` then wrote it from the same database.
 
 The project's own checks on the same database: utilization, four-state
 reset, pass-through, scan shift through all eight chains, the Liberty

@@ -28,6 +28,9 @@ route-edges  547df6a  ECO, GDS        -0.993    -11.243   -0.065     0         0
 Records
 =======
 
+``signoff.csv`` holds the main figures of the last recorded sign-off run. It
+is written by ``signoff run ... --record`` and is not edited by hand.
+
 * place-w16: first placement of the full design (``place_w16.rst``)
 * place-w12: WINDOW chosen for size, placement again (``place_w12.rst``)
 * cts-w16: clock trees and a failed global route (``cts_w16.rst``)

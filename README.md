@@ -9,8 +9,8 @@ abutted instances, and AXI4-Lite for configuration. The specification,
 interface, review results and integration notes are in `doc/`.
 
 The macro is not signed off. It is routed at full size with no router
-violation and has a GDS and every hand-off view, and the full sign-off run
-in both modes has been made (run route-edges). Setup misses by 1.67 ns at
+violation, DRC and LVS clean, with a GDS and every hand-off view, and the
+full sign-off run in both modes has been made (run route-edges). Setup misses by 1.67 ns at
 the slow corner in sign-off's timing, and slew, capacitance and fanout
 limits are broken on a few hundred pins. The RTL is not frozen.
 
@@ -35,7 +35,7 @@ database of run route-edges (commit 547df6a).
 | AXI4-Lite ports | 9.0 ns of 16.666 ns outside | s_axi_wdata[2] to stage_pi1_f2[6] misses by 0.392 ns | sign-off slack | Open |
 | Core clock insertion delay | At most 2.7 ns | 2.603 ns latest, 2.317 ns mean, extracted at slow | check-clock | Met |
 | SRAM clock advance | 0.8 to 1.2 ns ahead of the registers | 0.691 ns for E1, 1.244 ns for E3, 0.906 to 1.125 ns for the others | check-clock | Open |
-| Routing | No overflow, no DRC | 0 overflow, 0 router violations, 0 markers in every finished DRC deck, one set of extra rules unfinished | route-edges, sign-off routing, drc | Open |
+| Routing | No overflow, no DRC | 0 overflow, 0 router violations, no DRC marker (main and extra rules; density not checked), LVS clean | route-edges, sign-off routing, drc, lvs | Met |
 | Static IR drop | 3% per rail | Within the limit | sign-off ir | Met |
 | Liberty models | Within 50 ps of extracted timing | 372 boundary figures at each of slow, typ and fast, none beyond 50 ps | check-liberty | Met |
 | Two abutted instances | Setup and hold at slow and fast | Met, worst fast hold 0.252 ns | check-abutment | Met |
