@@ -540,7 +540,7 @@ Core to AXI and back                   8.333 ns                  Across the 0.5 
 
 Utilization is the standard-cell area of the scan-replaced netlist at the
 start of placement plus the macro area, over the core area with the notch
-left out. It starts at 52%. With WINDOW = 12 that gives a die of 2,135.04 by
+left out. It starts at 52%. With WINDOW = 12 that gives a die of 2,136.96 by
 1,644.30 um (aspect 1.30) with a core inset of about 10 um, and a notch of
 642 by 578 um at the north-east corner. The outline is a rectangle of about
 1.3:1 with a north-east notch of 30% of the width by 35% of the height,

@@ -74,8 +74,9 @@ old    Face-to-face pairs in corners       0.45     M2-M5         4.02        24
 6      Probe 5 with channel blockage       0.50     M2-TM1        3.95        66
 =====  ==================================  =======  ============  ==========  ========
 
-Probe 6 is the committed floorplan. Its outline is 2,135.04 by 1,644.30 um,
+Probe 6 is the committed floorplan. Its outline was 2,135.04 by 1,644.30 um,
 a little larger than before, because the registers behind the SISOs' gates
-now keep their enables as multiplexers (+17,600 um2 of cells). Only the
+now keep their enables as multiplexers (+17,600 um2 of cells). The split
+chains of run route-edges added 42 flip-flops and made it 2,136.96 um wide. Only the
 probes were run here. The flow's own global-route stage, with its repair
 rounds, is recorded separately.

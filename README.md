@@ -40,8 +40,8 @@ database of run route-edges (commit 547df6a).
 | Liberty models | Within 50 ps of extracted timing | 372 boundary figures at each of slow, typ and fast, none beyond 50 ps | check-liberty | Met |
 | Two abutted instances | Setup and hold at slow and fast | Met, worst fast hold 0.252 ns | check-abutment | Met |
 | Size | About 32,000 placed cells | 29,498 logic cells in the final netlist | sign-off size | Met |
-| Utilization | 52% at the start of placement | 51.99% | check-floorplan | Met |
-| Outline | About 1.3:1, notch 30% by 35% | 2,135.04 by 1,644.30 um, notch 642 by 578 um | check-floorplan | Met, not frozen |
+| Utilization | 52% at the start of placement | 52.03% | check-utilization | Met |
+| Outline | About 1.3:1, notch 30% by 35% | 2,136.96 by 1,644.30 um, notch 642 by 578 um | route-edges floorplan | Met, not frozen |
 | Coverage | 90% of lines and branches | 99.8% and 98.5% | sign-off coverage | Met |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 | sign-off mutants | Open (pending) |
 
