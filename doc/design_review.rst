@@ -216,9 +216,17 @@ testbench's run list.
        s_axi_wdata[4] to stage_pi2_f1[2] keeps 0.004 ns of slack at
        placement, and its input buffer drives 0.275 pF.
      - Medium
-     - Open. A register stage at the south pins, or a placement region for
-       the AXI front end.
-     - AXI port paths of the routed run
+     - Every address, data and strobe input of the AXI4-Lite slave goes
+       straight to a register, and decode, checks and staging work from
+       those registers. Only the ready registers take logic from the ports
+       (the valids and a core-register decode of the address), and the ready
+       inputs are the load enables of the response registers, so B and R
+       follow in the cycle after acceptance. At placement the worst AXI
+       input path keeps 4.96 ns of setup slack at the slow corner, against
+       1.45 ns on the same floorplan before, which leaves room for the hold
+       repair of the port registers.
+     - Bench runs ``registers`` and ``resets``, and the AXI port paths of
+       the routed run
 
    * - R24
      - C0's top Metal5 strap of the SRAM grid ends 0.16 um above the macro,

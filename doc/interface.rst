@@ -167,6 +167,10 @@ both 1, asserts ``s_axi_awready`` and ``s_axi_wready`` together for one cycle,
 and answers on B in the next cycle. It accepts a read when ``s_axi_arvalid``
 is 1 and answers on R in the next cycle. It holds one response of each kind,
 and accepts no new request of that kind until the response has been taken.
+When nothing holds it back, ready rises at the first edge that sees the
+request, and the request is taken at the next edge with the address and data
+that the slave registered when ready rose. They must therefore stay stable
+while valid is 1, as AXI4-Lite requires.
 A read accepted in the same cycle as a write to the same register returns the
 value from before the write.
 
@@ -252,7 +256,9 @@ While the AXI domain is in reset, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, and every
 register of the AXI domain returns to its reset value. A frame already open in
 the core goes on with the values it took. A response that was pending when the
-AXI reset came is lost.
+AXI reset came is lost. A request whose ready has risen is carried out at the
+next edge unless the AXI reset is in effect inside the macro at that edge,
+even when the master withdraws the request in reset.
 
 A reset ends inside the macro 2 to 3 cycles of its clock after its pin
 rises. A request presented in the first cycle after the pin rises waits with

@@ -377,6 +377,24 @@ extrinsic access unit is idle, so the next phase never reads an entry that
 is still on its way to a bank. The buffer is released when the last phase 1
 has read it.
 
+4.6 Registers
+-------------
+
+``hccc_axi_regs`` holds the AXI4-Lite slave, the staged and committed sets
+and the core-domain status. Every address, data and strobe input is
+registered, and the address decode, the field checks, the odd factors of the
+coefficients and the staging work from those registers. Only the ready and
+response-valid registers take logic from the ports. A ready register sees
+its valids and a decode of whether the address names a core-domain register,
+which must wait out a core reset, and ``s_axi_bready`` and ``s_axi_rready``
+are the load enables of the response registers.
+
+A request is taken at the edge after its ready rises, with the address and
+data registered at the edge that raised ready. AXI4-Lite holds them stable
+until the handshake, so the registered copy is the request, and the response
+follows in the cycle after acceptance. The APPLY check is a register that
+follows the staged set one cycle after each staged write.
+
 5 Memories
 ==========
 
@@ -531,7 +549,7 @@ Interleaved read address to SRAM       7 ns for 1.0 mm           No register bet
 SRAM input hold                        0.85 to 1.1 ns at slow    SRAM clock 0.8 to 1.2 ns early
 West to east chain crossing            8.0 ns for 2.1 mm         Registered at both edges
 Chain ports                            3.3 ns outside            About 1 ns inside
-AXI4-Lite ports                        9.0 ns of 16.666          Registered in the AXI domain
+AXI4-Lite ports                        9.0 ns of 16.666          Inputs registered, readies from the valids
 Core to AXI and back                   8.333 ns                  Across the 0.5 ns clock window
 =====================================  ========================  ==========================================
 

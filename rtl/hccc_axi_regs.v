@@ -70,6 +70,10 @@ module hccc_axi_regs #(
     // =========================================================================
 
     reg        write_ready;
+    reg [5:0]  write_index;
+    reg [31:0] write_data;
+    reg [3:0]  write_strobe;
+    reg [5:0]  read_index;
     reg        stage_enable;
     reg [1:0]  stage_tag;
     reg [4:0]  stage_kblocks;
@@ -98,8 +102,6 @@ module hccc_axi_regs #(
     reg [2:0]  errors;
     reg        clear_seen;
 
-    wire [5:0] write_index;
-    wire [5:0] read_index;
     wire       write_core;
     wire       read_core;
     wire       write_accept;
@@ -112,12 +114,13 @@ module hccc_axi_regs #(
     wire       pi1_legal;
     wire       pi2_legal;
 
-    assign write_index = s_axi_awaddr[7:2];
-    assign read_index  = s_axi_araddr[7:2];
-    assign write_core  = (write_index == STATUS) | (write_index == FRAMES) | (write_index == ERRORS);
-    assign read_core   = (read_index == STATUS) | (read_index == FRAMES) | (read_index == ERRORS);
+    // Request acceptance. Only the valids and the core-register decode of the
+    // address reach ready from the ports. A request is taken at the edge after
+    // its ready rises, with the address and data registered at the edge that
+    // raised ready, because AXI holds them until the handshake.
+    assign write_core = (s_axi_awaddr[7:2] == STATUS) | (s_axi_awaddr[7:2] == FRAMES) | (s_axi_awaddr[7:2] == ERRORS);
+    assign read_core  = (s_axi_araddr[7:2] == STATUS) | (s_axi_araddr[7:2] == FRAMES) | (s_axi_araddr[7:2] == ERRORS);
 
-    // Request acceptance, core registers wait out a core reset
     always @(posedge s_axi_aclk) begin
         if (axi_reset) begin
             write_ready   <= 1'b0;
@@ -130,12 +133,20 @@ module hccc_axi_regs #(
 
     assign s_axi_awready = write_ready;
     assign s_axi_wready  = write_ready;
-    assign write_accept  = write_ready & s_axi_awvalid & s_axi_wvalid;
-    assign read_accept   = s_axi_arready & s_axi_arvalid;
+    assign write_accept  = write_ready;
+    assign read_accept   = s_axi_arready;
+
+    // Request registers
+    always @(posedge s_axi_aclk) begin
+        write_index  <= s_axi_awaddr[7:2];
+        write_data   <= s_axi_wdata;
+        write_strobe <= s_axi_wstrb;
+        read_index   <= s_axi_araddr[7:2];
+    end
 
     // Write checks
-    assign kblocks_ok    = (s_axi_wdata[4:0] >= 5'd4) & (s_axi_wdata[4:0] <= 5'd16);
-    assign iterations_ok = (s_axi_wdata[12:8] >= 5'd1) & (s_axi_wdata[12:8] <= 5'd16);
+    assign kblocks_ok    = (write_data[4:0] >= 5'd4) & (write_data[4:0] <= 5'd16);
+    assign iterations_ok = (write_data[12:8] >= 5'd1) & (write_data[12:8] <= 5'd16);
 
     always @(*) begin
         case (write_index)
@@ -147,18 +158,18 @@ module hccc_axi_regs #(
             ERRORS:  write_error = 1'b0;
             default: write_error = 1'b1;
         endcase
-        if (s_axi_wstrb != 4'b1111)
+        if (write_strobe != 4'b1111)
             write_error = 1'b1;
     end
 
     // Coefficient factors, kept with the staged values
     hccc_odd_divisors u_f1_divisors (
-        .value     (s_axi_wdata[10:0]),
+        .value     (write_data[10:0]),
         .divisible (wdata_f1_divides)
     );
 
     hccc_odd_divisors u_f2_divisors (
-        .value     (s_axi_wdata[26:16]),
+        .value     (write_data[26:16]),
         .divisible (wdata_f2_divides)
     );
 
@@ -179,22 +190,22 @@ module hccc_axi_regs #(
             divides_pi2_f2   <= 5'd0;
         end else if (write_accept && !write_error) begin
             if (write_index == CTRL) begin
-                stage_enable <= s_axi_wdata[0];
-                stage_tag    <= s_axi_wdata[5:4];
+                stage_enable <= write_data[0];
+                stage_tag    <= write_data[5:4];
             end
             if (write_index == FRAME) begin
-                stage_kblocks    <= s_axi_wdata[4:0];
-                stage_iterations <= s_axi_wdata[12:8];
+                stage_kblocks    <= write_data[4:0];
+                stage_iterations <= write_data[12:8];
             end
             if (write_index == PI1) begin
-                stage_pi1_f1   <= s_axi_wdata[10:0];
-                stage_pi1_f2   <= s_axi_wdata[26:16];
+                stage_pi1_f1   <= write_data[10:0];
+                stage_pi1_f2   <= write_data[26:16];
                 divides_pi1_f1 <= wdata_f1_divides;
                 divides_pi1_f2 <= wdata_f2_divides;
             end
             if (write_index == PI2) begin
-                stage_pi2_f1   <= s_axi_wdata[10:0];
-                stage_pi2_f2   <= s_axi_wdata[26:16];
+                stage_pi2_f1   <= write_data[10:0];
+                stage_pi2_f2   <= write_data[26:16];
                 divides_pi2_f1 <= wdata_f1_divides;
                 divides_pi2_f2 <= wdata_f2_divides;
             end
@@ -255,7 +266,7 @@ module hccc_axi_regs #(
             clear_mask   <= 3'd0;
         end else if (write_accept && !write_error && write_index == ERRORS) begin
             clear_toggle <= ~clear_toggle;
-            clear_mask   <= s_axi_wdata[2:0];
+            clear_mask   <= write_data[2:0];
         end
     end
 
