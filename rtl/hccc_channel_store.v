@@ -68,6 +68,9 @@ module hccc_channel_store (
     reg         tag2_inner;
     reg         tag3_valid;
     reg         tag3_inner;
+    reg         tag1_buffer;
+    reg         tag2_buffer;
+    reg         tag3_buffer;
 
     wire        load_hit0;
     wire        load_hit1;
@@ -234,6 +237,9 @@ module hccc_channel_store (
             tag2_inner <= 1'b0;
             tag3_valid <= 1'b0;
             tag3_inner <= 1'b0;
+            tag1_buffer <= 1'b0;
+            tag2_buffer <= 1'b0;
+            tag3_buffer <= 1'b0;
         end else begin
             tag1_valid <= grant;
             tag1_inner <= grant_inner;
@@ -241,10 +247,15 @@ module hccc_channel_store (
             tag2_inner <= tag1_inner;
             tag3_valid <= tag2_valid;
             tag3_inner <= tag2_inner;
+            tag1_buffer <= buffer;
+            tag2_buffer <= tag1_buffer;
+            tag3_buffer <= tag2_buffer;
         end
     end
 
-    assign returned_word   = buffer ? capture1 : capture0;
+    // The word's own buffer travels with its tag, so that the select register
+    // sits at the capture registers and the arbiter's copy keeps a small load.
+    assign returned_word   = tag3_buffer ? capture1 : capture0;
     assign a_fifo_push     = tag3_valid & ~tag3_inner;
     assign inner_fifo_push = tag3_valid & tag3_inner;
 
