@@ -12,6 +12,12 @@ proc to_um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Centre of a timing pin in um
+proc pin_location {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [to_um [$box xCenter]] [to_um [$box yCenter]]]
+}
+
 proc snap {value pitch} {
     return [expr {$pitch * round($value / $pitch)}]
 }

@@ -120,6 +120,66 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
+proc clock_driver_iterm {net} {
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { return $candidate }
+    }
+    return ""
+}
+
+proc clock_driver {iterm} {
+    set driver [clock_driver_iterm [$iterm getNet]]
+    return [expr {$driver eq "" ? "" : [$driver getInst]}]
+}
+
+# ------------------------------------------------------------------------------
+# Fanout limit
+# ------------------------------------------------------------------------------
+
+# The tree builder places no buffer on H-tree levels shorter than the
+# repeater spacing, so that a root can drive 16 or 32 leaf buffers against
+# Liberty's limit of 8. Such loads are split by position into groups of up
+# to 8, each behind a buffer of its own at the group's centre.
+set max_fanout 8
+
+proc load_groups {pins limit} {
+    if {[llength $pins] <= $limit} { return [list $pins] }
+    set xs [lmap pin $pins { lindex [pin_location $pin] 0 }]
+    set ys [lmap pin $pins { lindex [pin_location $pin] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap pin $pins { list $pin [lindex [pin_location $pin] $axis] }]]
+    set half   [expr {[llength $sorted] / 2}]
+    set low    [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }]
+    set high   [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
+    return [concat [load_groups $low $limit] [load_groups $high $limit]]
+}
+
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver_iterm $net]
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set loads [lmap iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    if {[llength $loads] <= $max_fanout} continue
+    set master [[[$driver getInst] getMaster] getName]
+    foreach group [load_groups $loads $max_fanout] {
+        set xs [lmap pin $group { lindex [pin_location $pin] 0 }]
+        set ys [lmap pin $group { lindex [pin_location $pin] 1 }]
+        set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+        insert_buffer -buffer_cell $master -load_pins $group -location $centre \
+            -buffer_name clkbuf_split -net_name clkbuf_split
+        incr split
+    }
+}
+puts "Clock buffers added to split loads over $max_fanout: $split"
+detailed_placement
+estimate_parasitics -placement
+
 puts "Register trees as built"
 puts [clock_latencies]
 
@@ -132,17 +192,10 @@ puts [clock_latencies]
 # the mean. Each round takes the latest register, walks its clock path back
 # towards the port and removes the delay buffer nearest to the register
 # whose removal keeps every register below it at or after the earliest
-# arrival of the tree. The spread of the tree can only shrink.
+# arrival of the tree and the merged net within the fanout limit. The
+# spread of the tree can only shrink.
 set trim_target 2.55
 set trim_step   0.12
-
-proc clock_driver {iterm} {
-    set net [$iterm getNet]
-    foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} { return [$candidate getInst] }
-    }
-    return ""
-}
 
 proc clock_sinks {inst} {
     set sinks {}
@@ -188,9 +241,10 @@ proc trim_round {target step} {
             set lowest [tcl::mathfunc::min {*}[lmap sink [clock_sinks $driver] {
                 expr {[dict exists $arrivals $sink] ? [dict get $arrivals $sink] : 1e9}
             }]]
-            if {$lowest - $step >= $earliest} {
-                set input  [[$driver findITerm A] getNet]
-                set output [[$driver findITerm X] getNet]
+            set input  [[$driver findITerm A] getNet]
+            set output [[$driver findITerm X] getNet]
+            set merged [expr {[llength [$input getITerms]] + [llength [$output getITerms]] - 3}]
+            if {$lowest - $step >= $earliest && $merged <= $::max_fanout} {
                 foreach load [$output getITerms] {
                     if {[$load getInst] eq $driver} continue
                     $load disconnect

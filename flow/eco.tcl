@@ -93,8 +93,74 @@ proc netlist_state {} {
 set start [netlist_state]
 global_route -start_incremental
 
-set hold_margin 0.02
-repair_design
+# ------------------------------------------------------------------------------
+# SRAM clock branches
+# ------------------------------------------------------------------------------
+
+# The branches are tuned on placement estimates, and routed wires move them
+# by up to 0.5 ns. Each branch now loses delay buffers at its pin edge while
+# it leads by less than the window, and gains them while it leads by more.
+# A buffer's delay is read on its own arcs, so the result is a prediction
+# that the own clock check measures after routing.
+set sram_advance  1.0
+set sram_window   0.1
+set branch_buffer sg13g2_buf_8
+
+proc sram_clock_pins {inst_name} {
+    return [get_pins -of_objects [get_cells $inst_name] -filter "is_clock"]
+}
+
+proc remove_clock_buffer {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach load [$output getITerms] {
+        if {[$load getInst] eq $inst} continue
+        $load disconnect
+        $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set mean [mean_clock_arrival clk slow]
+set retuned {}
+dict for {macro plan} $macro_plan {
+    set pins    [sram_clock_pins [dict get $plan inst]]
+    set arrival [tcl::mathfunc::max {*}[lmap pin $pins { pin_clock_arrival $pin clk slow }]]
+    set advance [expr {$mean - $arrival}]
+    set delays  [lsort -real -decreasing -index 1 [lmap inst [$block getInsts] {
+        if {![string match sram_clock_${macro}_delay* [$inst getName]]} continue
+        set name [$inst getName]
+        list $inst [expr {[pin_clock_arrival [get_pins $name/X] clk slow] - [pin_clock_arrival [get_pins $name/A] clk slow]}]
+    }]]
+    set step [expr {[llength $delays] ? [lindex $delays 0 1] : 0.12}]
+    set predicted $advance
+    while {$predicted < $sram_advance - $sram_window && [llength $delays]} {
+        set delays [lassign $delays entry]
+        lassign $entry inst delay
+        remove_clock_buffer $inst
+        set predicted [expr {$predicted + $delay}]
+    }
+    while {$predicted > $sram_advance + $sram_window} {
+        set pin [lindex $pins 0]
+        lassign [pin_location $pin] x y
+        insert_buffer -buffer_cell $branch_buffer -net [get_name [get_net -of_objects $pin]] \
+            -location [list $x $y] -buffer_name sram_clock_${macro}_delay
+        set predicted [expr {$predicted - $step}]
+    }
+    lappend retuned [format "%-3s advance %.3f ns, predicted %.3f ns" $macro $advance $predicted]
+}
+puts "SRAM clock branches\n[join $retuned \n]"
+
+# ------------------------------------------------------------------------------
+# Design and timing repair
+# ------------------------------------------------------------------------------
+
+# Sign-off's extraction reads routed loads up to half again above this
+# stage's, so slew and capacitance are repaired with a margin. Hold keeps
+# 0.05 ns, since 0.02 ns left misses of up to 0.045 ns at sign-off.
+set hold_margin 0.05
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 

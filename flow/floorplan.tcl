@@ -58,31 +58,14 @@ foreach inst [$block getInsts] {
 # Outline
 # ------------------------------------------------------------------------------
 
-lassign [cell_areas $block] cell_area macro_area
-set needed [expr {($cell_area + $macro_area) / $target_utilization}]
-
-# Free core area of an outline
-proc free_area {height} {
-    global outline_aspect notch_width_part notch_height_part core_margin_x core_margin_y
-    set width [expr {$outline_aspect * $height}]
-    set core [expr {($width - 2 * $core_margin_x) * ($height - 2 * $core_margin_y)}]
-    set notch [expr {($notch_width_part * $width - $core_margin_x) * ($notch_height_part * $height - $core_margin_y)}]
-    return [expr {$core - $notch}]
+set site_width  0.48
+set row_height  3.78
+set core_width  [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "core of $core_width x $core_height um is off the site grid"
 }
-
-set low 100.0
-set high 10000.0
-while {$high - $low > 0.01} {
-    set height [expr {($low + $high) / 2}]
-    if {[free_area $height] < $needed} { set low $height } else { set high $height }
-}
-
-set site_width 0.48
-set row_height 3.78
-set core_width  [expr {$site_width * round(($outline_aspect * $high - 2 * $core_margin_x) / $site_width)}]
-set core_height [expr {$row_height * round(($high - 2 * $core_margin_y) / $row_height)}]
-set die_width   [expr {$core_width + 2 * $core_margin_x}]
-set die_height  [expr {$core_height + 2 * $core_margin_y}]
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -4,6 +4,11 @@
 # ==============================================================================
 
 # Outline
+# Frozen with the RTL. The size came from the scan-replaced netlist at 52%
+# utilization with a 1.3 aspect, and the utilization checks hold later
+# netlists to it.
+set die_width          2138.88
+set die_height         1644.30
 set target_utilization 0.52
 set outline_aspect     1.3
 set notch_width_part   0.30

@@ -70,7 +70,10 @@ puts [corner_slacks]
 # on long nets lose up to 1.9 ns here. One round of design and setup repair
 # is followed by one incremental route. Hold is left to the clock-tree stage
 # and the ECO, because each extra incremental route costs many minutes.
-repair_design
+# Slew and capacitance keep a margin, because sign-off's extraction read
+# routed loads up to half again above the estimates (448 fF on a 300 fF
+# limit).
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
@@ -98,9 +101,9 @@ set setup    [sta::worst_slack -scene slow -max]
 write_report $overflow
 
 # Detailed routing is worth starting only without overflow and with setup
-# nearly met, since it cannot recover either. Global-route parasitics read
-# setup several tenths of a nanosecond worse than extraction after detailed
-# routing, and the ECO repairs what is left, so up to 0.75 ns is accepted.
+# nearly met, since it cannot recover either. Up to 0.75 ns is accepted, so
+# that a run still reaches sign-off and reports its paths. Extraction after
+# detailed routing has read setup worse than this stage, not better.
 set setup_threshold -0.75
 if {$overflow > 0 || $setup < $setup_threshold} {
     write_db $::env(STAGE_DIR)/5_1_grt_failed.odb

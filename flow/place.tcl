@@ -210,7 +210,7 @@ share_ties sg13g2_tiehi L_HI 8
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 report_tns -digits 3
 report_wns -digits 3
 
