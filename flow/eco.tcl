@@ -106,8 +106,12 @@ set sram_advance  1.0
 set sram_window   0.1
 set branch_buffer sg13g2_buf_8
 
+# Clock pins that the core clock reaches, which leaves out the tied BIST clocks
 proc sram_clock_pins {inst_name} {
-    return [get_pins -of_objects [get_cells $inst_name] -filter "is_clock"]
+    return [lmap pin [get_pins -of_objects [get_cells $inst_name] -filter "is_clock"] {
+        if {![dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]} continue
+        set pin
+    }]
 }
 
 proc remove_clock_buffer {inst} {
@@ -122,9 +126,11 @@ proc remove_clock_buffer {inst} {
     odb::dbNet_destroy $output
 }
 
-set mean [mean_clock_arrival clk slow]
+# Arrivals are read only after the mean, which brings timing up to date
+# after the previous branch's edits.
 set retuned {}
 dict for {macro plan} $macro_plan {
+    set mean    [mean_clock_arrival clk slow]
     set pins    [sram_clock_pins [dict get $plan inst]]
     set arrival [tcl::mathfunc::max {*}[lmap pin $pins { pin_clock_arrival $pin clk slow }]]
     set advance [expr {$mean - $arrival}]
