@@ -166,11 +166,12 @@ puts "SRAM clock branches\n[join $retuned \n]"
 # stage's, so slew and capacitance are repaired with a margin. Hold keeps
 # 0.05 ns, since 0.02 ns left misses of up to 0.045 ns at sign-off.
 # Nets that the repair creates have no parasitics until they are routed, so
-# it sizes their drivers for pin loads alone. The two weakest buffers are
-# barred from design and setup repair, because a routed wire made one
-# sg13g2_buf_1 on the reset tree take 1.96 ns in a trial of this stage.
+# it sizes their drivers for pin loads alone. The two weakest buffers and
+# the delay cells are barred from design and setup repair, because in
+# trials of this stage a routed wire made one sg13g2_buf_1 on the reset tree
+# take 1.96 ns, and a delay cell used as a fanout buffer took 3.03 ns.
 set hold_margin 0.05
-set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $weak_buffers
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
