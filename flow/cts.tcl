@@ -139,7 +139,9 @@ proc clock_driver {iterm} {
 # The tree builder places no buffer on H-tree levels shorter than the
 # repeater spacing, so that a root can drive 16 or 32 leaf buffers against
 # Liberty's limit of 8. Such loads are split by position into groups of up
-# to 8, each behind a buffer of its own at the group's centre.
+# to 8, each behind a buffer of its own at the group's centre. Buffer and
+# net names differ, since a SPEF reader takes a net's node that shares an
+# instance's name for a pin of that instance.
 set max_fanout 8
 
 proc load_groups {pins limit} {
@@ -172,7 +174,7 @@ foreach net [$block getNets] {
         set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
                          [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
         insert_buffer -buffer_cell $master -load_pins $group -location $centre \
-            -buffer_name clkbuf_split -net_name clkbuf_split
+            -buffer_name clkbuf_split -net_name clock_split_net
         incr split
     }
 }
