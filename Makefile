@@ -182,12 +182,19 @@ eco: $(ECO_ODB)
 
 $(HASHES)/eco.sha: $(ROUTED_ODB) flow/eco.tcl $(PNR_COMMON)
 
+# The stage runs twice. The first round's hold buffers are sized before
+# their nets are routed, and once routed some of those paths miss again, so
+# the second round repairs them on the first round's extraction.
+ECO_ROUND = ROUTED_ODB=$(1) ECO_SPEF=$(2) ECO_NAME=$(3) SPEF_DIR=build/signoff/hccc_decoder/parasitics \
+            $(OPENROAD) flow/eco.tcl > $(LOGS)/$(3).log 2>&1
+
 $(ECO_ODB): $(HASHES)/eco.sha
 	@mkdir -p $(REPORTS) $(@D)
-	$(call timed,ROUTED_ODB=$(ROUTED_ODB) SPEF_DIR=build/signoff/hccc_decoder/parasitics \
-	    $(OPENROAD) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1,eco)
+	$(call timed,$(call ECO_ROUND,$(ROUTED_ODB),$(RESULTS)/5_2_route.spef,5_3_eco_1),eco_1)
+	$(call timed,$(call ECO_ROUND,$(RESULTS)/5_3_eco_1.odb,$(RESULTS)/5_3_eco_1.spef,5_3_eco),eco_2)
 	cp $(RESULTS)/5_3_eco.odb $@
-	cp $(REPORTS)/eco.rpt $(@D)/timing.rpt
+	cp $(REPORTS)/5_3_eco_1.rpt $(@D)/timing_1.rpt
+	cp $(REPORTS)/5_3_eco.rpt $(@D)/timing.rpt
 
 # ------------------------------------------------------------------------------
 # Final database and GDS

@@ -41,7 +41,8 @@ proc routed_net_names {} {
 }
 
 set spef_files [dict create slow $::env(SPEF_DIR)/slow_1p08V_125C.spef fast $::env(SPEF_DIR)/fast_1p32V_m40C.spef]
-set spef       $::env(STAGE_DIR)/5_2_route.spef
+set eco_name   $::env(ECO_NAME)
+set spef       $::env(ECO_SPEF)
 set source     "routing stage extraction"
 if {[file exists [dict get $spef_files slow]] && [file exists [dict get $spef_files fast]]} {
     if {[spef_net_names [dict get $spef_files slow]] eq [routed_net_names]} {
@@ -228,7 +229,7 @@ foreach net [dict keys $touched] {
 puts "ECO: [llength $changed] instances and [dict size $touched] nets changed"
 
 global_route -end_incremental
-set drc_report $::env(REPORT_DIR)/eco_drc.rpt
+set drc_report $::env(REPORT_DIR)/${eco_name}_drc.rpt
 if {[llength $changed] > 0} {
     detailed_route -output_drc $drc_report -verbose 1
 
@@ -245,18 +246,20 @@ if {![design_is_routed]} {
 
 # The database is written ahead of extraction, which drops the router's
 # patches.
-write_db $::env(STAGE_DIR)/5_3_eco.odb
+write_db $::env(STAGE_DIR)/$eco_name.odb
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
 if {[llength $changed] > 0} {
-    extract_rc $::env(STAGE_DIR)/5_3_eco.spef
+    extract_rc $::env(STAGE_DIR)/$eco_name.spef
     read_sdc $::env(SDC_FILE)
+} else {
+    file copy -force $spef $::env(STAGE_DIR)/$eco_name.spef
 }
 
-set report  $::env(REPORT_DIR)/eco.rpt
+set report  $::env(REPORT_DIR)/$eco_name.rpt
 set channel [open $report w]
 puts $channel "Parasitics from the $source\n"
 puts $channel "Before the ECO\n$before\n"
