@@ -18,11 +18,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Pin-side registers
 # ------------------------------------------------------------------------------
 
-# Every flip-flop wired straight to the pins of one macro starts in front of
+# Every flip-flop that captures an output of one macro starts in front of
 # its pins, just outside the halo, and holds that place through global
 # placement. One that serves both channel buffers starts in the middle of
 # their channel. The detailed placer then puts each on the nearest free
-# site. Flip-flops that serve other sets of macros are left to the placer.
+# site. Flip-flops that serve other sets of macros are left to the placer,
+# and so are those that drive macro inputs, whose paths to the pins have
+# most of a cycle while the logic in front of them has little.
 set units      [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo       [expr {round($macro_halo * $units)}]
@@ -35,7 +37,7 @@ dict for {name plan} $macro_plan {
         if {$net eq "NULL" || [[$pin getMTerm] getSigType] ne "SIGNAL"} continue
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[is_flop $inst] && [[$iterm getMTerm] getName] in {D Q}} {
+            if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
                 dict lappend pins $inst [[$pin getBBox] xCenter]
                 dict set owners $inst $name 1
             }
