@@ -193,9 +193,10 @@ testbench's run list.
        1.0 ns advance, and the clock-tree stage stopped.
      - High
      - Repeaters of sg13g2_buf_16 every 600 um, and a branch is accepted
-       from 0.82 ns of advance up, inside the 0.8 to 1.2 ns of R11. Still
-       open once routed, where E1 leads by 0.691 ns and E3 by 1.244 ns. The
-       branches are to be tuned again on routed parasitics.
+       from 0.82 ns of advance up, inside the 0.8 to 1.2 ns of R11. Once
+       routed, E1 led by 0.691 ns and E3 by 1.244 ns, so the ECO stage now
+       removes or adds delay buffers at each pin edge on routed parasitics
+       until the predicted advance lies within 0.1 ns of 1.0 ns.
      - Runs cts-edges and route-edges, and the clock check at every corner
 
    * - R22
@@ -237,6 +238,18 @@ testbench's run list.
      - Open. The SRAM grid offset is to keep the last strap inside C0, and
        the floorplan check is to test the drawn notch.
      - Floorplan check
+
+   * - R25
+     - The channel store's buffer register selects the returned word of
+       60 bits and also steers the read arbitration. In run route-edges it
+       reached both address registers under the notch through 1.26 ns of
+       repair buffers, and setup missed by 1.665 ns at the slow corner.
+     - High
+     - Each read carries its buffer with its tag to the capture
+       multiplexer, so the arbiter's register drives only the arbitration
+       and the return select is a register of its own at the capture
+       registers.
+     - All bench runs, and the channel store's paths in the full run
 
 2 Not adopted
 =============

@@ -558,12 +558,27 @@ Core to AXI and back                   8.333 ns                  Across the 0.5 
 
 Utilization is the standard-cell area of the scan-replaced netlist at the
 start of placement plus the macro area, over the core area with the notch
-left out. It starts at 52%. With WINDOW = 12 that gives a die of 2,136.96 by
-1,644.30 um (aspect 1.30) with a core inset of about 10 um, and a notch of
-642 by 578 um at the north-east corner. The outline is a rectangle of about
-1.3:1 with a north-east notch of 30% of the width by 35% of the height,
-which holds the top's frame-buffer SRAM. The notch holds no cell, wire or
-pin.
+left out. It starts at 52%. The outline is a rectangle of about 1.3:1 with a
+north-east notch of 30% of the width by 35% of the height, which holds the
+top's frame-buffer SRAM. The notch holds no cell, wire or pin.
+
+The RTL is frozen with WINDOW = 12, and the outline is fixed with it. The
+frozen outline is given in the following table. Its cell area is that of the
+scan-replaced netlist at the start of placement.
+
+=================================  =========================
+Figure                             Value
+=================================  =========================
+Die                                2,138.88 x 1,644.30 um
+Bounding-box area                  3,516,960 um2
+Core inset (x, y)                  10.08 um, 11.34 um
+Notch (x from, y from)             1,496.16 um, 1,065.96 um
+Notch size                         642.72 x 578.34 um
+Standard-cell area                 699,413 um2
+Macro area                         902,805 um2
+Free core area, notch left out     3,077,052 um2
+Utilization at start of placement  52.07%
+=================================  =========================
 
 Every macro is flush with the core edge and has 40 um halos. The bank pairs
 take the south and north edges with their pin edges facing the core, so
