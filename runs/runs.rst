@@ -13,17 +13,22 @@ too. Timing is at the slow corner with 5% derates and 0.25 ns setup
 uncertainty. Cell area is the standard-cell area without the SRAM macros.
 A dash means that the stage was not reached.
 
-===========  =======  ==============  ========  ========  =========  ========  =====  ===========
-Run          Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
-===========  =======  ==============  ========  ========  =========  ========  =====  ===========
-place-w16    c33edee  Placement       -0.088    -0.226    -          -         -      811,894
-place-w12    d38617a  Placement       -0.044    -0.165    -          -         -      716,627
-cts-w16      f95a4c6  Global route    +0.029    0.000     -0.018     26,665    -      not taken
-grt-density  2028f54  Global route    -0.035    -0.101    -0.132     24,035    -      not taken
-grt-edges    05b8562  Global route    -0.060    -0.165    -          66        -      693,957
-cts-edges    4dcafe6  Clock tree      +0.003    0.000     -0.248     -         -      not taken
-route-edges  547df6a  ECO, GDS        -0.993    -11.243   -0.065     0         0      836,373
-===========  =======  ==============  ========  ========  =========  ========  =====  ===========
+============  =======  ==============  ========  ========  =========  ========  =====  ===========
+Run           Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
+============  =======  ==============  ========  ========  =========  ========  =====  ===========
+place-w16     c33edee  Placement       -0.088    -0.226    -          -         -      811,894
+place-w12     d38617a  Placement       -0.044    -0.165    -          -         -      716,627
+cts-w16       f95a4c6  Global route    +0.029    0.000     -0.018     26,665    -      not taken
+grt-density   2028f54  Global route    -0.035    -0.101    -0.132     24,035    -      not taken
+grt-edges     05b8562  Global route    -0.060    -0.165    -          66        -      693,957
+cts-edges     4dcafe6  Clock tree      +0.003    0.000     -0.248     -         -      not taken
+route-edges   547df6a  ECO, GDS        -0.993    -11.243   -0.065     0         0      836,373
+eco-trial-a   dc6089a  ECO             -2.084    -118.932  -0.117     -         0      not taken
+eco-trial-b   0a330a2  ECO             -1.418    -57.391   -0.105     -         0      not taken
+eco-trial-c   c024be8  ECO, 2 rounds   -0.049    -0.051    +0.022     -         0      not taken
+freeze        c024be8  Sign-off        -0.190    -0.190    -0.061     0         0      851,649
+capture-pins  78216c1  Sign-off        +0.030    0.000     +0.050     0         0      841,140
+============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
 =======
@@ -42,3 +47,12 @@ is written by ``signoff run ... --record`` and is not edited by hand.
 * route-edges: the first routed database, its ECO and the full sign-off run
   (``route_edges.rst``). DRC is the router's count, and the sign-off figures
   are in the record.
+* eco-trial-a to eco-trial-c: the ECO stage tried on routed databases, a
+  and b on route-edges and c on a first routing of the frozen RTL
+  (``freeze.rst``)
+* freeze: ``make signoff`` from a clean checkout on the frozen RTL, with the
+  sign-off command and the own checks (``freeze.rst``). Figures are the
+  flow's after the ECO, DRC is the router's count, and the area is
+  sign-off's.
+* capture-pins: only the SRAM capture registers start at the macro pins
+  (``capture_pins.rst``). Figures as for freeze.
