@@ -18,7 +18,8 @@ offsets, so each output pin meets the matching input pin of the east
 neighbour at the shared edge with no routing at the top. The north-east notch
 of each instance holds the top's frame-buffer SRAM for that instance, and the
 macro draws nothing there. The LEF states the notch as the macro's outline
-less the notch.
+less the notch. The outline is frozen, and its size and the notch's position
+are given in the specification, section 9.
 
 The west inputs of the first instance and the east outputs of the last are
 driven and loaded by the top. An unused chain input must be tied inactive
