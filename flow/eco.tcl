@@ -171,11 +171,14 @@ puts "SRAM clock branches\n[join $retuned \n]"
 # the delay cells are barred from design and setup repair, because in
 # trials of this stage a routed wire made one sg13g2_buf_1 on the reset tree
 # take 1.96 ns, and a delay cell used as a fanout buffer took 3.03 ns.
+# Setup keeps 0.5 ns of margin, because sign-off read setup 0.50 ns worse
+# than this stage's extraction in run capture-pins.
 set hold_margin 0.05
+set setup_margin 0.5
 set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $weak_buffers
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin $hold_margin
 
