@@ -28,6 +28,7 @@ eco-trial-b   0a330a2  ECO             -1.418    -57.391   -0.105     -         
 eco-trial-c   c024be8  ECO, 2 rounds   -0.049    -0.051    +0.022     -         0      not taken
 freeze        c024be8  Sign-off        -0.190    -0.190    -0.061     0         0      851,649
 capture-pins  78216c1  Sign-off        +0.030    0.000     +0.050     0         0      841,140
+eco-margin    5f67454  Sign-off        +0.426    0.000     +0.051     0         0      841,290
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
@@ -56,3 +57,6 @@ is written by ``signoff run ... --record`` and is not edited by hand.
   sign-off's.
 * capture-pins: only the SRAM capture registers start at the macro pins
   (``capture_pins.rst``). Figures as for freeze.
+* eco-margin: the ECO's setup repair keeps 0.5 ns of margin, on the routed
+  database of capture-pins (``eco_margin.rst``). Figures as for freeze.
+  Sign-off reads +0.106 ns of setup and +0.018 ns of hold.
