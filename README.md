@@ -15,7 +15,7 @@ and every hand-off view is built. Setup missed there by 0.82 ns at the slow
 corner. The current flow starts only the SRAM capture registers at the macro
 pins and repairs setup in the ECO with a margin (run eco-margin). In
 sign-off's timing it meets setup and hold at every corner in both modes, and
-52 pins still break slew or capacitance limits. Its DRC had not ended when
+48 pins still break slew or capacitance limits. Its DRC had not ended when
 this was written, and that of run capture-pins, which differs from it only
 in the ECO, found no marker.
 
