@@ -48,6 +48,11 @@ Three trials of the ECO stage on routed databases decided its form::
     round 1  slow setup -1.115 -> -0.565 ns, fast hold -0.494 -> -0.150 ns
     round 2  slow setup -0.565 -> -0.049 ns, fast hold -0.150 -> +0.022 ns
 
+The third trial used the routed database of a first clone of the frozen
+RTL (commit dc6089a), which was stopped at its ECO stage. In that database
+the split clock buffers and their nets shared names, so a SPEF reader
+dropped those nets' parasitics, and commit 4a0b00a named them apart.
+
 Nets that the ECO creates have no parasitics until they are routed, so the
 repair sized their drivers for pin loads alone. The weakest buffers and the
 delay cells are now barred from design and setup repair, and the hold
