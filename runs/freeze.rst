@@ -49,7 +49,7 @@ Three trials of the ECO stage on routed databases decided its form::
     round 2  slow setup -0.565 -> -0.049 ns, fast hold -0.150 -> +0.022 ns
 
 The third trial used the routed database of a first clone of the frozen
-RTL (commit dc6089a), which was stopped at its ECO stage. In that database
+RTL (commit 997a1ac), which was stopped at its ECO stage. In that database
 the split clock buffers and their nets shared names, so a SPEF reader
 dropped those nets' parasitics, and commit 4a0b00a named them apart.
 
