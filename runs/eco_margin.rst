@@ -72,8 +72,9 @@ Lock, design, size, structure, crossings, antenna, placement, equiv, bench,
 coverage, grid, parasitics, corners, macros, gatesim, clocks, exceptions,
 constrained, sdc, power, routing, ir, rtl, lvs and goals passed. Setup
 slack is +0.106 ns at slow and hold slack +0.018 ns at fast, so the
-pending row for setup was removed. DRC had not ended on this
-database when this record was written. On run capture-pins, whose
+pending row for setup was removed. DRC ran for 75 minutes on this
+database without ending and was stopped, so it was not judged. On run
+capture-pins, whose
 database differs from this one only in the ECO's two rounds (261 and 25
 changed instances, and their rerouted nets), it found no marker.
 

@@ -15,9 +15,9 @@ and every hand-off view is built. Setup missed there by 0.82 ns at the slow
 corner. The current flow starts only the SRAM capture registers at the macro
 pins and repairs setup in the ECO with a margin (run eco-margin). In
 sign-off's timing it meets setup and hold at every corner in both modes, and
-48 pins still break slew or capacitance limits. Its DRC had not ended when
-this was written, and that of run capture-pins, which differs from it only
-in the ECO, found no marker.
+48 pins still break slew or capacitance limits. Its DRC run was stopped
+unfinished, and that of run capture-pins, which differs from it only in the
+ECO, found no marker.
 
 ![Routed macro, run eco-margin](runs/eco_margin.png)
 
@@ -41,7 +41,7 @@ are listed in `runs/runs.rst`.
 | AXI4-Lite ports | 9.0 ns of 16.666 ns outside | Setup 0.933 ns, hold 0.008 ns | Setup 1.046 ns, hold 0.018 ns | Met |
 | Core clock insertion delay | At most 2.7 ns | 2.784 ns latest, 2.337 ns mean, at slow | 2.630 ns latest, 2.188 ns mean | Met in eco-margin |
 | SRAM clock advance | 0.8 to 1.2 ns ahead of the registers | 1.062 to 1.148 ns | 0.938 to 1.111 ns | Met |
-| Routing | No overflow, no DRC | 0 overflow, 0 router violations, no DRC marker (density not checked), LVS clean | 0 overflow, 0 router violations, LVS clean, DRC not ended (no marker in capture-pins) | Met in freeze |
+| Routing | No overflow, no DRC | 0 overflow, 0 router violations, no DRC marker (density not checked), LVS clean | 0 overflow, 0 router violations, LVS clean, DRC stopped unfinished (no marker in capture-pins) | Met in freeze |
 | Static IR drop | 3% per rail | 0.10% | 0.15% | Met |
 | Liberty models | Within 50 ps of extracted timing | 372 boundary figures at slow, typ and fast, none beyond 50 ps | Same, largest difference 0.6 ps | Met |
 | Two abutted instances | Setup and hold at slow and fast | Met, worst fast hold 0.394 ns | Met, worst fast hold 0.303 ns | Met |
