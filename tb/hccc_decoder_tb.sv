@@ -36,7 +36,7 @@ module hccc_decoder_tb;
     localparam logic [2:0]  ERR_ORPHAN  = 3'b010;
     localparam logic [2:0]  ERR_RETAG   = 3'b100;
 
-    localparam int          NCASES      = 9;
+    localparam int          NCASES      = 10;
     localparam int          WORKLOAD_A  = 0;
     localparam int          WORKLOAD_B  = 1;
     localparam int          R9_A        = 2;
@@ -46,6 +46,7 @@ module hccc_decoder_tb;
     localparam int          K960        = 6;
     localparam int          K1024_I1    = 7;
     localparam int          NOISY       = 8;
+    localparam int          K448        = 9;
 
     localparam int          RESET_CYCLES = 8;
     localparam int          READY_ALWAYS = 0;
@@ -1414,24 +1415,24 @@ module hccc_decoder_tb;
     endtask
 
     task automatic run_sizes();
-        int          order [4];
-        logic [1:0]  tags [4];
-        order = '{K256_I1, K256_I16, K960, K1024_I1};
-        tags  = '{2'd0, 2'd1, 2'd2, 2'd3};
+        int          order [5];
+        logic [1:0]  tags [5];
+        order = '{K256_I1, K256_I16, K960, K448, K1024_I1};
+        tags  = '{2'd0, 2'd1, 2'd2, 2'd3, 2'd0};
         strict_llr = 0;
         foreach (order[i])
             load_case(order[i]);
         configure(order[0], tags[0], 1);
         send_frame(order[0], tags[0]);
-        for (int i = 1; i < 4; i++) begin
+        for (int i = 1; i < 5; i++) begin
             wait_opened(i);
             opened_model = i;
             configure(order[i], tags[i], 1);
             send_frame(order[i], tags[i]);
         end
-        wait_opened(4);
-        opened_model = 4;
-        wait_frames(4, 200000);
+        wait_opened(5);
+        opened_model = 5;
+        wait_frames(5, 200000);
         core_wait(20);
         expect_idle("when idle");
         expect_counters(0);
@@ -2276,7 +2277,7 @@ module hccc_decoder_tb;
         test_mode     = 1'b0;
         scan_en       = 1'b0;
         scan_in       = '0;
-        case_name     = '{"workload_a", "workload_b", "r9_a", "r9_b", "k256_i1", "k256_i16", "k960", "k1024_i1", "noisy"};
+        case_name     = '{"workload_a", "workload_b", "r9_a", "r9_b", "k256_i1", "k256_i16", "k960", "k1024_i1", "noisy", "k448"};
         foreach (case_loaded[i])
             case_loaded[i] = 0;
         if (!$value$plusargs("test=%s", test_name))
