@@ -315,6 +315,27 @@ testbench's run list.
        a passing byte by one cycle still fails on every seed.
      - Bench run ``passthrough``, seeds 1 to 60
 
+   * - R32
+     - The loader packs each group of five transfers into one A word and
+       one inner word, so the last group of a frame holds K mod 5 transfers
+       when that is not 0. No bench case had K mod 5 = 3.
+     - Low
+     - Case k448 (K = 448, 4 iterations) is decoded in the sizes run, beside
+       k256_i1, k960 and k1024_i1 (K mod 5 = 1, 0 and 4) and the noisy case
+       (2).
+     - Bench run ``sizes``
+
+   * - R33
+     - The SRAM clock advance is a difference of buffer delays, so it
+       shrinks with every delay at the faster corners. In run clean it is
+       0.955 to 0.985 ns at slow, 0.616 to 0.655 ns at typical and 0.41 to
+       0.46 ns at fast, below the 0.8 ns of R11 there.
+     - Low
+     - None. The window answers the SRAMs' input hold at the slow corner,
+       where it is longest, and the SRAMs need less hold at fast.
+     - Sign-off hold at fast (+0.047 ns) and the clock check's report at
+       every corner, run clean
+
 2 Not adopted
 =============
 

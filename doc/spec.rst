@@ -553,6 +553,13 @@ AXI4-Lite ports                        9.0 ns of 16.666          Inputs register
 Core to AXI and back                   8.333 ns                  Across the 0.5 ns clock window
 =====================================  ========================  ==========================================
 
+The SRAM clock window is set at the slow corner, where the SRAMs' input hold
+is longest. The advance comes from the difference in buffer delay between
+the SRAM clock branch and the register tree, so it shrinks with every delay
+at the faster corners (0.41 to 0.46 ns at fast), where the SRAMs need less
+hold. Sign-off's hold at fast judges the SRAM inputs there, and the clock
+check reports the advance at every corner.
+
 Every stage that extracts parasitics (routing, ECO and the hand-off views)
 describes the corners as the sign-off extraction does. One extraction with
 the kit's nominal rules and the technology LEF's cut resistances is scaled

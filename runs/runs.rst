@@ -31,6 +31,7 @@ capture-pins  78216c1  Sign-off        +0.030    0.000     +0.050     0         
 eco-margin    5f67454  Sign-off        +0.426    0.000     +0.051     0         0      841,290
 closure-a     ec4020c  Sign-off        -0.036    -0.075    +0.027     0         0      845,501
 closure       eefaebe  Sign-off        +0.166    0.000     +0.047     0         0      846,138
+clean         c6913c6  Sign-off        +0.166    0.000     +0.047     0         0      846,138
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
@@ -67,3 +68,7 @@ is written by ``signoff run ... --record`` and is not edited by hand.
   pin slew on extracted loads (``closure.rst``). Both are ``make signoff``
   in fresh clones, and closure was restarted twice from its ECO stage.
   Figures as for freeze, and they equal sign-off's to the last digit.
+* clean: one uninterrupted ``make signoff`` in a fresh clone, with no stage
+  restarted (``clean.rst``). Its layout equals run closure's, and sign-off
+  gives SIGNOFF OPEN with only the mutants open. ``signoff.csv`` is its
+  ``--record``.

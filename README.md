@@ -8,27 +8,27 @@ buffer, LLR and decoded-bit chains that run west to east through four
 abutted instances, and AXI4-Lite for configuration. The specification,
 interface, review results and integration notes are in `doc/`.
 
-![Floorplan of run closure: SRAM macros in orange, placed cells in blue, the notch hatched in red, pins as black bars on the west, east and south edges](runs/floorplan.png)
+![Floorplan of run clean: SRAM macros in orange, placed cells in blue, the notch hatched in red, pins as black bars on the west, east and south edges](runs/floorplan.png)
 
 The macro is not signed off, because 25 of 30 drawn mutants are caught
-where the sign-off command needs 26. The five survivors changed nothing at
-the ports in any bench run or seed tried (`signoff/pending`). Everything
-else passes in run closure, `make signoff` from a clean checkout (commit
-eefaebe): setup and hold at every corner in both modes, clocks, DRC, LVS,
-antennas, the grid, IR drop and every own check. Slew and capacitance have
-no pin over a limit at any corner, and the check passed once the clone's
-stale pending row for them was removed. The flow extracts each corner as
-sign-off does, and its slack equals sign-off's.
+where the sign-off command needs 26. Three attempts found no input that
+makes any of the five survivors differ at the ports (`signoff/pending`).
+Everything else passes in run clean, one uninterrupted `make signoff` from a
+clean checkout (commit c6913c6): setup and hold at every corner in both
+modes, slew and capacitance, clocks, DRC, LVS, antennas, the grid, IR drop
+and every own check. Sign-off's verdict is `SIGNOFF OPEN`, with the mutants
+as the only open item. The flow extracts each corner as sign-off does, and
+its slack equals sign-off's.
 
 ## Targets
 
 The table gives every target of the requirements with the figures of run
-closure. Runs are listed in `runs/runs.rst`, and the record of this one is
-`runs/closure.rst`.
+clean (commit c6913c6). Runs are listed in `runs/runs.rst`, and the record
+of this one is `runs/clean.rst`.
 
-| Target | Required | Run closure | State |
+| Target | Required | Run clean | State |
 |---|---|---|---|
-| Function | Bit-exact against the model | 10 of 10 bench runs bit-exact, RTL and final netlist | Met |
+| Function | Bit-exact against the model | 10 of 10 bench runs bit-exact on RTL, synthesized and final netlists | Met |
 | Throughput, K = 1,024 at 8 iterations | At most 30,000 cycles | 24,549 cycles | Met |
 | Chain pass-through | At most 3 cycles, same in every instance | 2 cycles for every transfer | Met |
 | Core clock, setup at slow corner | 8.333 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.166 ns | Met |
@@ -37,8 +37,8 @@ closure. Runs are listed in `runs/runs.rst`, and the record of this one is
 | Chain ports | 3.3 ns outside | Setup 1.021 ns, hold 0.082 ns | Met |
 | AXI4-Lite ports | 9.0 ns of 16.666 ns outside | Setup 0.919 ns, hold 0.058 ns | Met |
 | Core clock insertion delay | At most 2.7 ns | 2.520 ns latest, 2.031 ns mean, at slow | Met |
-| SRAM clock advance | 0.8 to 1.2 ns ahead of the registers at slow | 0.955 to 0.985 ns | Met |
-| Routing | No overflow, no DRC | 0 overflow, 0 router violations, no DRC marker in 4,069 s (density not checked at block level), LVS clean | Met |
+| SRAM clock advance | 0.8 to 1.2 ns ahead of the registers at slow | 0.955 to 0.985 ns at slow, 0.413 to 0.464 ns at fast, where sign-off's hold judges the SRAM inputs | Met at slow |
+| Routing | No overflow, no DRC | 0 overflow, 0 router violations, no DRC marker in 3,972 s (density not checked at block level), LVS clean | Met |
 | Static IR drop | 3% per rail | 0.103% on VDD, 0.111% on VSS | Met |
 | Liberty models | Within 50 ps of extracted timing | 372 boundary figures at each of slow, typ and fast, largest difference 0.6 ps | Met |
 | Two abutted instances | Setup and hold at slow and fast | Setup 3.731 ns slow, hold 0.403 ns fast; pins meet, nothing overlaps, both notches free | Met |
