@@ -21,6 +21,10 @@ macro must draw nothing there. The LEF states the notch as the macro's outline
 less the notch. The outline is frozen, and its size and the notch's position
 are given in the specification, section 9.
 
+The figures below come from run closure. Run clean, from which release 1.0
+is built, gave the same DEF and parasitics, so they hold for the hand-off
+views as well.
+
 The west inputs of the first instance and the east outputs of the last are
 driven and loaded by the top. An unused chain input must be tied inactive
 (``llr_in_valid`` and ``dec_in_valid`` at 0), and an unused chain output's

@@ -137,6 +137,9 @@ and survivor 13 stays not set aside.
 5 Not run or not checked
 ========================
 
-Density is not checked at block level. The SRAM advance is outside its
+A release run (``--release``) on this build in the same clone gave
+``SIGNOFF FAIL hccc_decoder (not signed off): 29 passed; failed: mutants``.
+It ran the kit's main DRC deck only, as the command does for a release over
+10,000 cells. Density is not checked at block level. The SRAM advance is outside its
 window at typical and fast, as section 3 says. The mutant campaign of
 section 4 ran outside ``make signoff`` and is not part of any check.

@@ -80,13 +80,12 @@ sign-off on the placed database, and `make check-floorplan`.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run closure (commit eefaebe), with its views
-built by `make views`. No file that builds the layout changed between
-commit eefaebe and commit fd1d2dc, so the release run judged run closure's
-build from a checkout of fd1d2dc that held run closure's
-`runs/signoff.csv`, with `signoff run signoff/hccc_decoder.toml --release`.
-It gave `SIGNOFF FAIL hccc_decoder (not signed off): 29 passed; failed:
-mutants`, so release 1.0 is not signed off.
+Release 1.0 is the layout of run clean (commit c6913c6), with its views
+built by `make views`. Its layout equals that of run closure (commit
+eefaebe). The release run judged run clean's build in the same checkout,
+with `signoff run signoff/hccc_decoder.toml --release`. It gave
+`SIGNOFF FAIL hccc_decoder (not signed off): 29 passed; failed: mutants`,
+so release 1.0 is not signed off.
 
 The tools were signoff 1.6d, OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8,
 Verilator 5.046 and Icarus Verilog 13.0, with the IHP SG13G2 kit in
@@ -97,8 +96,8 @@ The release has one open item, with its figure and cause:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Mutants | 25 of 30 caught, 26 needed | The five survivors change nothing at the ports in any bench run or seed tried, and the command's proofs of them stay undecided (`signoff/pending`, `runs/closure.rst`) |
+| Mutants | 25 of 30 caught, 26 needed, after three attempts | No input found makes a survivor differ at the ports, over 2,500 more seeded runs each, and the command's proofs of four stay undecided at their bound while the fifth changes only unused SRAM reads (`signoff/pending`, `runs/clean.rst`) |
 
 The release run checked DRC with the kit's main deck only, as the command
-does for a release of over 10,000 cells. Run closure ran the full deck with
+does for a release of over 10,000 cells. Run clean ran the full deck with
 no marker. Density is not checked at block level, since the top fills.
