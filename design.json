@@ -39,13 +39,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "s_axi_aclk",
-      "period_ns": 16.666,
-      "target_ns": 16.666
+      "period_ns": 16.0,
+      "target_ns": 16.0
     }
   ],
   "reset": {

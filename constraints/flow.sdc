@@ -6,8 +6,8 @@
 # scan_en and test_mode take no case analysis here, so that placement and
 # repair see the functional paths and the shift paths together.
 
-set core_period   8.333
-set axi_period    16.666
+set core_period   8.0
+set axi_period    16.0
 set chain_budget  3.3
 set axi_budget    9.0
 set test_budget   3.3

@@ -8,8 +8,8 @@ set_case_analysis 0 [get_ports test_mode]
 # Decoding runs with the scan multiplexers and clock-gate test enables off.
 set_case_analysis 0 [get_ports scan_en]
 
-set core_period   8.333
-set axi_period    16.666
+set core_period   8.0
+set axi_period    16.0
 set chain_budget  3.3
 set axi_budget    9.0
 set test_budget   3.3

@@ -67,3 +67,18 @@ proc cell_areas {block} {
     }
     return [list $cells $macros]
 }
+
+# Loads split by position into groups of at most limit, by halving the
+# longer side of their bounding box
+proc load_groups {pins limit} {
+    if {[llength $pins] <= $limit} { return [list $pins] }
+    set xs [lmap pin $pins { lindex [pin_location $pin] 0 }]
+    set ys [lmap pin $pins { lindex [pin_location $pin] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap pin $pins { list $pin [lindex [pin_location $pin] $axis] }]]
+    set half   [expr {[llength $sorted] / 2}]
+    set low    [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }]
+    set high   [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
+    return [concat [load_groups $low $limit] [load_groups $high $limit]]
+}

@@ -28,9 +28,9 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# Map against the slow corner, where the 8.333 ns period must close.
+# Map against the slow corner, where the 8.0 ns period must close.
 export LIB_FILES              = $(SLOW_LIB_FILES)
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_CLOCK_PERIOD_IN_PS = 8000
 
 # The area script maps for delay and gives faster logic on this kit than the
 # speed script. The Kogge-Stone carry map stays in place.

@@ -156,6 +156,75 @@ foreach inst [$block getInsts] {
 
 stitch_scan_chains $scan_chains $axi_scan_chain
 
+# ------------------------------------------------------------------------------
+# Core reset tree
+# ------------------------------------------------------------------------------
+
+# The synchronous core reset reaches about 8,000 gates ahead of register D
+# pins across the whole die in one cycle. Left to repair_design, it became
+# chains of small buffers that took most of the period. The loads are split
+# by position into groups of at most 8, each behind a buffer at its centre,
+# level by level, and a strong buffer at the test-mode multiplexer drives
+# the top level. The buffer size follows the span of its group.
+set max_fanout 8
+estimate_parasitics -placement
+
+# The reset net is the widest net within three gates of the synchronizer
+set sync [lindex [lmap inst [$block getInsts] {
+    if {![string match u_core_reset_sync.stage2* [$inst getName]]} continue
+    set inst
+}] 0]
+set reset_net [[$sync findITerm Q] getNet]
+set frontier  [list $reset_net]
+for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $frontier {
+        if {[llength [$net getITerms]] > [llength [$reset_net getITerms]]} { set reset_net $net }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [is_flop [$iterm getInst]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+        }
+    }
+    set frontier $next
+}
+set reset_name [$reset_net getName]
+puts "Core reset net $reset_name with [expr {[llength [$reset_net getITerms]] - 1}] loads"
+
+proc net_loads {net} {
+    return [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+}
+
+set level 0
+while {[llength [set loads [net_loads $reset_net]]] > $max_fanout} {
+    incr level
+    set groups [load_groups $loads $max_fanout]
+    foreach group $groups {
+        set xs [lmap pin $group { lindex [pin_location $pin] 0 }]
+        set ys [lmap pin $group { lindex [pin_location $pin] 1 }]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set centre [list [expr {[tcl::mathfunc::min {*}$xs] + $width / 2}] \
+                         [expr {[tcl::mathfunc::min {*}$ys] + $height / 2}]]
+        set span   [expr {$width + $height}]
+        set master [expr {$span > 400 ? "sg13g2_buf_16" : ($span > 100 ? "sg13g2_buf_8" : "sg13g2_buf_4")}]
+        insert_buffer -buffer_cell $master -net $reset_name -load_pins $group -location $centre \
+            -buffer_name reset_tree_$level -net_name reset_tree_${level}_net
+    }
+    puts "Reset tree level $level: [llength $groups] buffers"
+}
+set driver [lindex [lmap iterm [$reset_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+}] 0]
+insert_buffer -buffer_cell sg13g2_buf_16 -net $reset_name \
+    -location [list [to_um [[$driver getBBox] xCenter]] [to_um [[$driver getBBox] yCenter]]] \
+    -buffer_name reset_tree_root -net_name reset_tree_root_net
+
 write_db $::env(STAGE_DIR)/3_1_place_gp.odb
 
 # ------------------------------------------------------------------------------
@@ -210,9 +279,12 @@ proc share_ties {master_name port group_size} {
 share_ties sg13g2_tielo L_LO 8
 share_ties sg13g2_tiehi L_HI 8
 
+# Gain-based buffering gives every wide net a balanced tree. The default
+# fanout repair strung chains of four or more small buffers on the nets
+# that combine the reset with register enables, about 2 ns of each path.
 estimate_parasitics -placement
 buffer_ports
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -buffer_gain 4.0
 report_tns -digits 3
 report_wns -digits 3
 
