@@ -32,7 +32,7 @@ FAST_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
 SDC           := constraints/flow.sdc constraints/common.sdc
-STAGE_COMMON  := flow/load.tcl flow/common.tcl flow/floorplan_settings.tcl $(SDC) \
+STAGE_COMMON  := flow/load.tcl flow/corners.tcl flow/common.tcl flow/floorplan_settings.tcl $(SDC) \
                  $(LEFS) $(SLOW_LIBS) $(FAST_LIBS)
 
 export THREADS
@@ -252,7 +252,7 @@ VIEW_LIBS    := $(foreach c,$(VIEW_CORNERS),$(VIEWS)/hccc_decoder_$(c).lib)
 .PHONY: views
 views: $(VIEW_FILES) $(VIEW_LIBS) $(VIEWS)/hccc_decoder_shift.sdc $(VIEWS)/hccc_decoder.gds
 
-$(VIEW_FILES) &: $(HANDOFF_ODB) flow/views.tcl flow/report.tcl scripts/abstract_lef.py constraints/func.sdc constraints/common.sdc
+$(VIEW_FILES) &: $(HANDOFF_ODB) flow/views.tcl flow/report.tcl flow/corners.tcl scripts/abstract_lef.py constraints/func.sdc constraints/common.sdc
 	@mkdir -p $(VIEWS)/work
 	VIEWS_ODB=$(HANDOFF_ODB) VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl > $(VIEWS)/work/views.log 2>&1
 	python3 scripts/abstract_lef.py $(VIEWS)/work/abstract.lef $(VIEWS)/work/outline.json $(VIEWS)/hccc_decoder.lef

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 set_thread_count $::env(THREADS)
+source flow/corners.tcl
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -50,4 +51,28 @@ proc load_stage {input} {
     }
     read_sdc $::env(SDC_FILE)
     source $::platform_dir/setRC.tcl
+    scale_estimates
+}
+
+# Wire estimates per corner
+# The platform's layer and wire values describe nominal wires. Each corner's
+# capacitance is scaled as its extraction is, because unscaled estimates at
+# the slow corner read setup about 0.5 ns better than the same global routes
+# scaled, and repair then left that deficit to the routed database.
+proc scale_estimates {} {
+    set channel [open $::platform_dir/setRC.tcl]
+    set text [read $channel]
+    close $channel
+    set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text]
+    set wires  [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text]
+    if {[llength $layers] == 0 || [llength $wires] == 0} { error "no layer or wire values in setRC.tcl" }
+    foreach corner $::timing_corners {
+        set scale [dict get $::cap_scale $corner]
+        foreach {line layer resistance capacitance} $layers {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {line kind resistance capacitance} $wires {
+            set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+    }
 }

@@ -77,8 +77,7 @@ proc marker_count {report} {
 # Extraction
 # ------------------------------------------------------------------------------
 
-# Capacitance scale of each corner over the kit's nominal rules
-set cap_scale {slow 1.12 typ 1.0 fast 0.88}
+source flow/corners.tcl
 
 # setRC.tcl writes its estimated via resistance into the database, so each
 # cut layer takes the technology LEF's value again. The LEF leaves Via3

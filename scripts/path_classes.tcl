@@ -16,6 +16,7 @@ if {$::env(CLOCKS) eq "propagated"} {
 }
 read_sdc $::env(SDC_FILE)
 source $::platform_dir/setRC.tcl
+scale_estimates
 if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
@@ -34,8 +35,9 @@ switch -- $::env(PARASITICS) {
 # Classes
 # ------------------------------------------------------------------------------
 
-# The first pattern that matches a path's start or end point names its
-# class. Start and end are flat instance or port names.
+# A path that ends at a clock gate's enable is of class gate. Otherwise the
+# first pattern that matches a path's start or end point names its class.
+# Start and end are flat instance or port names.
 set classes {
     reset      {start {u_core_reset_sync.stage2* u_axi_reset_sync.stage2* rst_n s_axi_aresetn} end {}}
     chain      {start {llr_* dec_*} end {llr_* dec_*}}
@@ -56,7 +58,11 @@ proc point_name {pin} {
     return [string map {\\ ""} $name]
 }
 
-proc path_class {start end} {
+proc path_class {start end end_pin} {
+    if {![$end_pin is_top_level_port]
+            && [string match *lgcp* [get_property [get_cells -of_objects $end_pin] ref_name]]} {
+        return gate
+    }
     foreach {class rule} $::classes {
         foreach pattern [dict get $rule start] {
             if {[string match $pattern $start]} { return $class }
@@ -80,7 +86,7 @@ proc class_table {scene kind window} {
         set start [point_name [get_property $path_end startpoint]]
         set end   [point_name [get_property $path_end endpoint]]
         set slack [$path_end slack]
-        set class [path_class $start $end]
+        set class [path_class $start $end [get_property $path_end endpoint]]
         dict incr count $class
         if {$slack < 0} { dict incr failing $class }
         if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
