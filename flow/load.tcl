@@ -56,9 +56,10 @@ proc load_stage {input} {
 
 # Wire estimates per corner
 # The platform's layer and wire values describe nominal wires. Each corner's
-# capacitance is scaled as its extraction is, because unscaled estimates at
-# the slow corner read setup about 0.5 ns better than the same global routes
-# scaled, and repair then left that deficit to the routed database.
+# capacitance is scaled as its extraction is, and vias take the technology
+# LEF's resistance, ten times the platform's. Unscaled estimates at the slow
+# corner read setup 0.6 ns better than the same global routes described so,
+# and repair then left that deficit to the routed database.
 proc scale_estimates {} {
     set channel [open $::platform_dir/setRC.tcl]
     set text [read $channel]
@@ -74,5 +75,9 @@ proc scale_estimates {} {
         foreach {line kind resistance capacitance} $wires {
             set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
         }
+    }
+    dict for {layer ohms} [lef_cut_ohms] {
+        if {$layer eq "Cont"} continue
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
     }
 }

@@ -80,23 +80,10 @@ proc marker_count {report} {
 source flow/corners.tcl
 
 # setRC.tcl writes its estimated via resistance into the database, so each
-# cut layer takes the technology LEF's value again. The LEF leaves Via3
-# without one, and it takes the 20 ohm of the other metal vias.
+# cut layer takes the technology LEF's value again.
 proc kit_cut_resistances {} {
     set tech [ord::get_db_tech]
-    set ohms_by_layer {Via3 20.0}
-    set layer_name ""
-    set lef [open $::platform_dir/lef/sg13g2_tech.lef]
-    foreach line [split [read $lef] "\n"] {
-        if {[regexp {^LAYER\s+(\S+)} $line -> layer_name]} continue
-        if {[regexp {^END\s} $line]} { set layer_name "" }
-        if {$layer_name ne "" && [regexp {^\s+RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]
-                && [[$tech findLayer $layer_name] getType] eq "CUT"} {
-            dict set ohms_by_layer $layer_name $ohms
-        }
-    }
-    close $lef
-    dict for {layer_name ohms} $ohms_by_layer {
+    dict for {layer_name ohms} [lef_cut_ohms] {
         [$tech findLayer $layer_name] setResistance $ohms
     }
 }
