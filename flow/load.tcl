@@ -55,26 +55,22 @@ proc load_stage {input} {
 }
 
 # Wire estimates per corner
-# The platform's layer and wire values describe nominal wires. Each corner's
-# capacitance is scaled as its extraction is, and vias take the technology
-# LEF's resistance, ten times the platform's. Unscaled estimates at the slow
-# corner read setup 0.6 ns better than the same global routes described so,
-# and repair then left that deficit to the routed database.
+# The platform's values come from a correlation on small designs. Against
+# the extraction of this block's routes they put Metal5 at half its
+# capacitance and Metal2 at five times its resistance, and with them the
+# slow corner read release 1.0's global routes 0.3 to 0.9 ns away from the
+# routed figure. The estimates take the fitted values of corners.tcl, each
+# corner's capacitance scale, and the technology LEF's via resistances.
 proc scale_estimates {} {
-    set channel [open $::platform_dir/setRC.tcl]
-    set text [read $channel]
-    close $channel
-    set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text]
-    set wires  [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text]
-    if {[llength $layers] == 0 || [llength $wires] == 0} { error "no layer or wire values in setRC.tcl" }
     foreach corner $::timing_corners {
         set scale [dict get $::cap_scale $corner]
-        foreach {line layer resistance capacitance} $layers {
-            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        dict for {layer values} $::wire_rc {
+            lassign $values ohms farads
+            set_layer_rc -corner $corner -layer $layer -resistance [expr {$ohms / 1000.0}] \
+                -capacitance [expr {$farads * $scale / 1000.0}]
         }
-        foreach {line kind resistance capacitance} $wires {
-            set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-        }
+        lassign $::placement_rc ohms farads
+        set_wire_rc -corner $corner -resistance [expr {$ohms / 1000.0}] -capacitance [expr {$farads * $scale / 1000.0}]
     }
     dict for {layer ohms} [lef_cut_ohms] {
         if {$layer eq "Cont"} continue

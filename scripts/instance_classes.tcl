@@ -46,10 +46,15 @@ foreach master $buffers {
     lappend rules clock $master {^(clkbuf_|clkload|clock_split|clock_slew|sram_clock_|axi_clock_delay|delaybuf_)}
 }
 
+# Planned core reset tree
+foreach master $buffers {
+    lappend rules reset $master {^reset_tree_}
+}
+
 # Repair by resizer, port buffering and the hold passes
+set repair_kinds {^(rebuffer|split|fanout|gain|hold|hold_patch|electrical|slow_stage|input|output|wire|load_slew|max_cap|max_length)_?[0-9]+$}
 foreach master [concat $buffers sg13g2_dlygate*] {
-    lappend rules repair $master \
-        {^(rebuffer|split|fanout|hold|hold_patch|electrical|slow_stage|input|output|wire|load_slew|max_cap|max_length)_?[0-9]+$}
+    lappend rules repair $master $repair_kinds
 }
 
 # Synthesis names every mapped cell _<number>_
@@ -61,6 +66,7 @@ set classes {
     scan     "Scan flip-flops"
     register "Other flip-flops, latches, clock gates"
     clock    "Clock tree"
+    reset    "Core reset tree"
     repair   "Timing and hold repair"
     tie      "Tie cells"
     antenna  "Antenna diodes"
@@ -76,6 +82,7 @@ foreach class [concat [dict keys $classes] fill unclassified] {
     dict set area  $class 0.0
 }
 set unmatched {}
+set repairs   {}
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -90,6 +97,10 @@ foreach inst [$block getInsts] {
     }
     if {$class eq "unclassified"} {
         dict incr unmatched $cell
+    }
+    if {$class eq "repair"} {
+        regexp $repair_kinds $name -> kind
+        dict incr repairs "$kind $cell"
     }
     dict incr count $class
     dict set area $class [expr {[dict get $area $class]
@@ -123,6 +134,13 @@ puts [format $format Total $total_count [format %.1f $total_area]]
 puts [format $format "Fill and decap (not in total)" [dict get $count fill] [format %.1f [dict get $area fill]]]
 if {[dict get $count fill] == 0} {
     lappend empty "Fill and decap"
+}
+
+# Repair by the name its step gives and by cell
+puts ""
+puts "Timing and hold repair by kind:"
+foreach key [lsort [dict keys $repairs]] {
+    puts [format "  %-12s %-26s %10d" {*}$key [dict get $repairs $key]]
 }
 
 if {[dict size $unmatched] > 0} {
