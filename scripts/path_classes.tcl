@@ -4,8 +4,9 @@
 # ==============================================================================
 
 # Environment: ODB, PARASITICS (placement, global_routing or a SPEF prefix
-# whose _slow.spef and _fast.spef exist), CLOCKS (ideal or propagated) and
-# SDC_FILE. The report goes to standard output.
+# whose _slow.spef and _fast.spef exist), CLOCKS (ideal or propagated),
+# SDC_FILE and, optionally, ESTIMATES=platform for the platform's wire
+# values in place of the fitted ones. The report goes to standard output.
 
 source flow/load.tcl
 source flow/floorplan_settings.tcl
@@ -16,7 +17,11 @@ if {$::env(CLOCKS) eq "propagated"} {
 }
 read_sdc $::env(SDC_FILE)
 source $::platform_dir/setRC.tcl
-scale_estimates
+if {[info exists ::env(ESTIMATES)] && $::env(ESTIMATES) eq "platform"} {
+    puts "Estimates with the platform's wire values"
+} else {
+    scale_estimates
+}
 if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
