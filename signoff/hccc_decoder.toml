@@ -78,3 +78,14 @@ names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr
           "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[27]",
           "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are word aligned, so address bits 1:0 are ignored, and no writable register has a field in data bits 15:13 or 31:27"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The LEF is release 1.0's, so that a build whose outline, notch, pins or
+# supply straps differ from that release fails here.
+[[rebuilt]]
+committed = "views/hccc_decoder.lef"
+built     = "build/views/hccc_decoder.lef"
+
