@@ -157,19 +157,62 @@ foreach inst [$block getInsts] {
 stitch_scan_chains $scan_chains $axi_scan_chain
 
 # ------------------------------------------------------------------------------
-# Core reset tree
+# Trees for wide nets
 # ------------------------------------------------------------------------------
 
-# The synchronous core reset reaches about 8,000 gates ahead of register D
-# pins across the whole die in one cycle. Left to repair_design, it became
-# chains of small buffers that took most of the period. The loads are split
-# by position into groups of at most 8, each behind a buffer at its centre,
-# level by level, and a strong buffer at the test-mode multiplexer drives
-# the top level. The buffer size follows the span of its group.
+# Every signal net with more than 8 loads gets a planned buffer tree. Its
+# loads are split by position into groups of at most 8, each behind a buffer
+# at the group's centre, level by level, and the buffer's size follows the
+# span of its group. Left to repair_design, such nets became chains of small
+# buffers, each driving seven loads and the next buffer, so that the core
+# reset crossed 13 buffers and 6.2 ns. Its gain-based buffering put its
+# buffers near the driver instead and made the routed wire 32% longer.
 set max_fanout 8
-estimate_parasitics -placement
 
-# The reset net is the widest net within three gates of the synchronizer
+proc net_loads {net} {
+    return [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+}
+
+proc build_tree {net prefix} {
+    set name  [$net getName]
+    set level 0
+    while {[llength [set loads [net_loads $net]]] > $::max_fanout} {
+        incr level
+        foreach group [load_groups $loads $::max_fanout] {
+            set xs [lmap pin $group { lindex [pin_location $pin] 0 }]
+            set ys [lmap pin $group { lindex [pin_location $pin] 1 }]
+            set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set centre [list [expr {[tcl::mathfunc::min {*}$xs] + $width / 2}] \
+                             [expr {[tcl::mathfunc::min {*}$ys] + $height / 2}]]
+            set span   [expr {$width + $height}]
+            set master [expr {$span > 400 ? "sg13g2_buf_16" : ($span > 100 ? "sg13g2_buf_8" : "sg13g2_buf_4")}]
+            insert_buffer -buffer_cell $master -net $name -load_pins $group -location $centre \
+                -buffer_name ${prefix}_$level -net_name ${prefix}_${level}_net
+        }
+    }
+    return $level
+}
+
+# Nets that a port or a tie cell drives are left to buffer_ports and the tie
+# stage below, and nets to clock pins to the clock tree.
+proc wide_net {net} {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} { return 0 }
+    if {[llength [$net getITerms]] <= $::max_fanout + 1} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+        if {[string match *CLK [[$iterm getMTerm] getName]]} { return 0 }
+    }
+    return 1
+}
+
+# Core reset
+# The reset net is the widest net within three gates of the synchronizer.
+# A strong buffer at the test-mode multiplexer drives its top level across
+# the die.
 set sync [lindex [lmap inst [$block getInsts] {
     if {![string match u_core_reset_sync.stage2* [$inst getName]]} continue
     set inst
@@ -189,41 +232,25 @@ for {set depth 0} {$depth < 3} {incr depth} {
     }
     set frontier $next
 }
-set reset_name [$reset_net getName]
-puts "Core reset net $reset_name with [expr {[llength [$reset_net getITerms]] - 1}] loads"
-
-proc net_loads {net} {
-    return [lmap iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }]
-}
-
-set level 0
-while {[llength [set loads [net_loads $reset_net]]] > $max_fanout} {
-    incr level
-    set groups [load_groups $loads $max_fanout]
-    foreach group $groups {
-        set xs [lmap pin $group { lindex [pin_location $pin] 0 }]
-        set ys [lmap pin $group { lindex [pin_location $pin] 1 }]
-        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set centre [list [expr {[tcl::mathfunc::min {*}$xs] + $width / 2}] \
-                         [expr {[tcl::mathfunc::min {*}$ys] + $height / 2}]]
-        set span   [expr {$width + $height}]
-        set master [expr {$span > 400 ? "sg13g2_buf_16" : ($span > 100 ? "sg13g2_buf_8" : "sg13g2_buf_4")}]
-        insert_buffer -buffer_cell $master -net $reset_name -load_pins $group -location $centre \
-            -buffer_name reset_tree_$level -net_name reset_tree_${level}_net
-    }
-    puts "Reset tree level $level: [llength $groups] buffers"
-}
+puts "Core reset net [$reset_net getName] with [llength [net_loads $reset_net]] loads"
+puts "Core reset tree of [build_tree $reset_net reset_tree] levels"
 set driver [lindex [lmap iterm [$reset_net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set iterm
 }] 0]
-insert_buffer -buffer_cell sg13g2_buf_16 -net $reset_name \
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$reset_net getName] \
     -location [list [to_um [[$driver getBBox] xCenter]] [to_um [[$driver getBBox] yCenter]]] \
     -buffer_name reset_tree_root -net_name reset_tree_root_net
+
+# Other wide nets
+set wide_nets [lmap net [$block getNets] {
+    if {![wide_net $net]} continue
+    set net
+}]
+foreach net $wide_nets {
+    build_tree $net net_tree
+}
+puts "Buffer trees on [llength $wide_nets] more nets of over $max_fanout loads"
 
 write_db $::env(STAGE_DIR)/3_1_place_gp.odb
 
@@ -279,12 +306,9 @@ proc share_ties {master_name port group_size} {
 share_ties sg13g2_tielo L_LO 8
 share_ties sg13g2_tiehi L_HI 8
 
-# Gain-based buffering gives every wide net a balanced tree. The default
-# fanout repair strung chains of four or more small buffers on the nets
-# that combine the reset with register enables, about 2 ns of each path.
 estimate_parasitics -placement
 buffer_ports
-repair_design -slew_margin 20 -cap_margin 20 -buffer_gain 4.0
+repair_design -slew_margin 20 -cap_margin 20
 report_tns -digits 3
 report_wns -digits 3
 

@@ -46,9 +46,9 @@ foreach master $buffers {
     lappend rules clock $master {^(clkbuf_|clkload|clock_split|clock_slew|sram_clock_|axi_clock_delay|delaybuf_)}
 }
 
-# Planned core reset tree
+# Planned trees of the core reset and other wide nets
 foreach master $buffers {
-    lappend rules reset $master {^reset_tree_}
+    lappend rules reset $master {^(reset_tree_|net_tree_)}
 }
 
 # Repair by resizer, port buffering and the hold passes
@@ -66,7 +66,7 @@ set classes {
     scan     "Scan flip-flops"
     register "Other flip-flops, latches, clock gates"
     clock    "Clock tree"
-    reset    "Core reset tree"
+    reset    "Trees of wide nets"
     repair   "Timing and hold repair"
     tie      "Tie cells"
     antenna  "Antenna diodes"
