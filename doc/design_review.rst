@@ -18,7 +18,9 @@ later as R14 to R17. R18 was found by the model, and R19 by a review of the
 change that R18 made. R20 was found by global routing, and R21 to R24 by a
 review of the floorplan that R20 brought. R25 to R27, R29 and R30 came from
 the routed runs and their sign-off, R28 from the unit tests and R31 from the
-bench. Every finding below held for the plan, and the specification carries
+bench. S1 to S5 came from a review of the plan for the 125 MHz grade
+against the requirements, the limits, the specification and the records of
+release 1.0. Every finding below held for the plan, and the specification carries
 its fix unless the fix is given as open. The bench runs are named as in the
 testbench's run list.
 
@@ -335,6 +337,52 @@ testbench's run list.
        where it is longest, and the SRAMs need less hold at fast.
      - Sign-off hold at fast (+0.047 ns) and the clock check's report at
        every corner, run clean
+
+   * - S1
+     - The limits give the longest periods allowed, so constraints at 8.2 ns
+       with ``design.json`` left at 8.333 ns pass the lock and timing while
+       the 125 MHz grade is missed.
+     - High
+     - The specification states the grade (section 6.4), and ``design.json``
+       and every SDC give 8.0 and 16.0 ns, so a miss shows as a slack
+       failure with its figure.
+     - Sign-off slack of run release-1.1
+
+   * - S2
+     - With the bench locked, an RTL change that moves the mutant draw has no
+       answer, since a new survivor needs a better test.
+     - High
+     - The grade closes by physical means only. An RTL change or a bench
+       fault would stop the work, with the report that shows it.
+     - ``signoff lock`` and the mutants check of run release-1.1
+
+   * - S3
+     - Pin places follow the macro places, halos and the channel, so closing
+       timing by floorplan moves them unseen.
+     - High
+     - The footprint is not changed. Release 1.0's LEF is kept as
+       ``views/hccc_decoder.lef``, and sign-off compares the rebuilt LEF
+       with it.
+     - The rebuilt check of run release-1.1
+
+   * - S4
+     - Release 1.0 read about -0.24 ns at global route and -1.46 ns routed,
+       so a gate at 5% of the period lets a deficit through to the ECO.
+     - Medium
+     - The drift from global route to the routed database is measured and
+       its causes removed first (``runs/diagnosis_8ns.rst``). Detailed
+       routing then starts only at the ECO's setup margin plus the drift
+       that remains.
+     - The stage table of ``runs/release_1_1.rst``
+
+   * - S5
+     - A full sign-off run at 8.333 ns reads the 8.0 ns bench period and the
+       record, and empties the report folder of the release run.
+     - Medium
+     - The 120 MHz grade is timed with ``--only slack,clocks,electrical``
+       under a variant name and its own output folder, after both reports
+       of release 1.1 are kept.
+     - The partial run named in the README
 
 2 Not adopted
 =============

@@ -83,8 +83,8 @@ Port                  Dir   Edge   Layer   Offset, pitch (um)    Clock       Bud
 ====================  ====  =====  ======  ====================  ==========  ========================
 clk                   in    South  Metal2  1,068.00              (clock)     Clock
 s_axi_aclk            in    South  Metal2  1,071.36              (clock)     Clock
-rst_n                 in    South  Metal2  1,064.64              clk         8.333 at most, no hold
-s_axi_aresetn         in    South  Metal2  1,074.72              s_axi_aclk  16.666 at most, no hold
+rst_n                 in    South  Metal2  1,064.64              clk         8.0 at most, no hold  
+s_axi_aresetn         in    South  Metal2  1,074.72              s_axi_aclk  16.0 at most, no hold 
 test_mode             in    South  Metal2  1,061.28              clk         3.3
 scan_en               in    South  Metal2  1,078.08              clk         3.3
 scan_in[7:0]          in    South  Metal2  1,034.40, 3.36        clk         3.3
@@ -215,8 +215,8 @@ APPLY, then sets ENABLE by a second APPLY, or in the same one.
 
 Each reset reaches its domain only through a two-stage synchronizer on its
 own clock (specification, section 6.2). Its pin is therefore timed only as
-a maximum delay of one period of that clock (8.333 ns for ``rst_n`` and
-16.666 ns for ``s_axi_aresetn``) to the synchronizer, with no hold check, so
+a maximum delay of one period of that clock (8.0 ns for ``rst_n`` and
+16.0 ns for ``s_axi_aresetn`` at 125 MHz) to the synchronizer, with no hold check, so
 the top may assert it at any time. ``test_mode`` bypasses both
 synchronizers, so during test the resets act on the registers directly.
 

@@ -12,8 +12,8 @@ HCCC Decoder Macro: Specification
 ========
 
 The macro ``hccc_decoder`` decodes the rate-1/4 hybrid concatenated
-convolutional code (HCCC) at 120 MHz on IHP SG13G2. It is hardened as one
-flat hard macro with six SRAM macros, and four identical instances are
+convolutional code (HCCC) at 125 MHz on IHP SG13G2, and the same layout
+serves the 120 MHz grade (section 6.4). It is hardened as one flat hard macro with six SRAM macros, and four identical instances are
 abutted in a row in the receiver. Each instance decodes the frames whose tag
 matches its own, passes every other LLR transfer east, and merges its decoded
 bytes into the decoded-bit chain, which also runs west to east.
@@ -471,7 +471,7 @@ turns keep full, and each BI post FIFO holds 2 words.
 6.1 Clocks
 ----------
 
-``clk`` runs at 8.333 ns. ``s_axi_aclk`` runs at 16.666 ns, divided from
+``clk`` runs at 8.0 ns. ``s_axi_aclk`` runs at 16.0 ns, divided from
 ``clk`` at the top with its rising edges on rising edges of ``clk``. The two
 are timed as synchronous clocks, so no path between them has a synchronizer.
 The top delivers each AXI edge within 0.5 ns of the coincident core edge at
@@ -524,6 +524,29 @@ domain and chain 7 the AXI domain, so no chain crosses clocks. Clock gates are
 ``sg13g2_slgcp_1`` behind ``hccc_clock_gate``, with the test enable on
 ``scan_en``.
 
+6.4 Speed grades
+----------------
+
+The core clock is half the receiver's ADC sample clock. Receivers with a
+240 MS/s ADC run the core at 120 MHz, and those with a 250 MS/s ADC at
+125 MHz. One layout serves both, since it is signed off at the shorter
+period and a longer period only adds setup slack. Hold does not depend on
+the period. The constraints, the bench and
+sign-off use the 125 MHz periods, and the 120 MHz grade is timed on the same
+layout at its own periods. Release 1.0 was signed off at 120 MHz, and release
+1.1 at 125 MHz, with the same RTL, function, registers, interface, outline,
+notch, pins and supply straps.
+
+=======  ==========  ===============  ================  ===========================
+Grade    ADC clock   ``clk`` period   AXI clock period  K = 1,024 at 8 iterations
+=======  ==========  ===============  ================  ===========================
+125 MHz  250 MS/s    8.0 ns           16.0 ns           4.3 Mb/s at 30,000 cycles
+120 MHz  240 MS/s    8.333 ns         16.666 ns         4.1 Mb/s at 30,000 cycles
+=======  ==========  ===============  ================  ===========================
+
+The port budgets are the same in both grades: 3.3 ns outside the macro on the
+chains, 9.0 ns outside on AXI4-Lite, and 50 ns on both clocks in shift mode.
+
 7 Throughput
 ============
 
@@ -532,25 +555,26 @@ I (2K + L + 11) + (I - 1)(K + L + 11) cycles, since loading overlaps
 decoding. The 11 cycles are the extrinsic access unit's start and drain. At
 K = 1,024, I = 8 and W = 12 (L = 55) that is 8 x 2,114 + 7 x 1,090 = 24,542
 cycles, against the 30,000 of the requirements. The bench's workload run
-measures 24,549 cycles between the last bytes of two frames.
+measures 24,549 cycles between the last bytes of two frames, which is
+5.2 Mb/s at 125 MHz.
 
 8 Timing budget
 ===============
 
 The critical paths are budgeted at the slow corner with 5% derate and
-0.25 ns uncertainty.
+0.25 ns uncertainty, at the 8.0 ns period of the 125 MHz grade.
 
 =====================================  ========================  ==========================================
 Path                                   Budget                    Means
 =====================================  ========================  ==========================================
-Add-compare-select, 10 bits            6.5 ns of logic           Compare by the sign of the modulo difference
+Add-compare-select, 10 bits            6.2 ns of logic           Compare by the sign of the modulo difference
 SRAM DOUT to capture register          0.8 ns after 7.1 ns       Register at the pin, SRAM clock early
-Interleaved read address to SRAM       7 ns for 1.0 mm           No register between generator and pins
+Interleaved read address to SRAM       6.7 ns for 1.0 mm         No register between generator and pins
 SRAM input hold                        0.85 to 1.1 ns at slow    SRAM clock 0.8 to 1.2 ns early
-West to east chain crossing            8.0 ns for 2.1 mm         Registered at both edges
+West to east chain crossing            7.7 ns for 2.1 mm         Registered at both edges
 Chain ports                            3.3 ns outside            About 1 ns inside
-AXI4-Lite ports                        9.0 ns of 16.666          Inputs registered, readies from the valids
-Core to AXI and back                   8.333 ns                  Across the 0.5 ns clock window
+AXI4-Lite ports                        9.0 ns of 16.0            Inputs registered, readies from the valids
+Core to AXI and back                   8.0 ns                    Across the 0.5 ns clock window
 =====================================  ========================  ==========================================
 
 The SRAM clock window is set at the slow corner, where the SRAMs' input hold
