@@ -67,21 +67,38 @@ puts [corner_slacks]
 # ------------------------------------------------------------------------------
 
 # Routed nets run longer than their placement estimates, and weak drivers
-# on long nets lose up to 1.9 ns here. One round of design and setup repair
-# is followed by one incremental route. Setup repair aims past the gate
-# below, so that the routed database starts inside the ECO's reach. Hold is left to the clock-tree stage
-# and the ECO, because each extra incremental route costs many minutes.
+# on long nets lose up to 1.9 ns here. Each round of design and setup repair
+# is followed by an incremental route. Repair sizes the nets that it creates
+# on placement estimates, which the new routes then undo in part: in the
+# trial of this stage one round went from -1.84 to -0.64 ns and a second to
+# +0.21 ns. Setup repair aims past the gate below, so that the routed
+# database starts inside the ECO's reach. Hold is left to the clock-tree
+# stage and the ECO.
 # Slew and capacitance keep a margin, because sign-off's extraction read
 # routed loads up to half again above the estimates (448 fF on a 300 fF
 # limit).
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-estimate_parasitics -global_routing
-puts "After repair"
-puts [corner_slacks]
+
+# Detailed routing is worth starting only without overflow and with setup
+# inside the ECO's reach, since it cannot recover either. The gate is the
+# ECO's setup margin of 0.1 ns plus the drift that remains from this stage
+# to the routed database: release 1.0's global routes read 0.07 ns better
+# with the fitted wire values than its routed extraction did.
+set eco_setup_margin 0.1
+set routing_drift    0.07
+set setup_threshold  [expr {$eco_setup_margin + $routing_drift}]
+set repair_rounds    3
+
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+    if {[sta::worst_slack -scene slow -max] >= $setup_threshold} break
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    estimate_parasitics -global_routing
+    puts "After repair round $round"
+    puts [corner_slacks]
+}
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -101,14 +118,7 @@ set overflow [marker_count $congestion]
 set setup    [sta::worst_slack -scene slow -max]
 write_report $overflow
 
-# Detailed routing is worth starting only without overflow and with setup
-# inside the ECO's reach, since it cannot recover either. The gate is the
-# ECO's setup margin of 0.1 ns plus the drift that remains from this stage
-# to the routed database: release 1.0's global routes read 0.07 ns better
-# with the fitted wire values than its routed extraction did.
-set eco_setup_margin 0.1
-set routing_drift    0.07
-set setup_threshold  [expr {$eco_setup_margin + $routing_drift}]
+# Gate
 if {$overflow > 0 || $setup < $setup_threshold} {
     write_db $::env(STAGE_DIR)/5_1_grt_failed.odb
     error "global routing leaves $overflow overflowing edges and [format %.3f $setup] ns of setup slack"
