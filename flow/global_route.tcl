@@ -88,8 +88,16 @@ set routing_drift    0.07
 set setup_threshold  [expr {$eco_setup_margin + $routing_drift}]
 set repair_rounds    3
 
-for {set round 1} {$round <= $repair_rounds} {incr round} {
-    if {[sta::worst_slack -scene slow -max] >= $setup_threshold} break
+# Antenna diodes load the nets that they guard, and in the trial they took
+# the worst slack from +0.206 to +0.034 ns after repair. So each round
+# starts with antenna repair and ends once setup meets the gate on the
+# repaired nets.
+set round 0
+while {1} {
+    repair_antennas -iterations 5 -ratio_margin 20
+    estimate_parasitics -global_routing
+    if {[sta::worst_slack -scene slow -max] >= $setup_threshold || $round == $repair_rounds} break
+    incr round
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
     global_route -start_incremental
@@ -99,12 +107,6 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     puts "After repair round $round"
     puts [corner_slacks]
 }
-
-# ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-
-repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas -report_file $::env(REPORT_DIR)/global_route_antennas.log
 global_connect

@@ -133,15 +133,27 @@ global routing.
 =========================================  ====================================================
 Cause                                      Change
 =========================================  ====================================================
-Reset and enable nets as buffer chains     The core reset gets a planned tree of up to 8 loads a
-                                           buffer at placement, and ``repair_design`` buffers
-                                           every wide net by gain (``-buffer_gain 4``)
+Wide nets as buffer chains                 Every signal net of over 8 loads gets a planned tree
+                                           at placement, buffers at the centres of position
+                                           groups, and the core reset a strong buffer at its
+                                           root
 Wire values of the estimates               Fitted per-layer R and C, scaled per corner as
                                            extraction is, with the LEF's via resistances
 Gate ahead of detailed routing             The ECO's setup margin of 0.1 ns plus the 0.07 ns
-                                           of drift that remains, and setup repair at global
-                                           route aims 0.2 ns past zero
+                                           of drift that remains
+Repair at global route                     Up to three rounds, each with an incremental route,
+                                           aiming 0.2 ns past zero
 =========================================  ====================================================
 
-Placement of the new flow read +0.096 ns at 8.0 ns with ideal clocks, where
-release 1.0 read -0.361 ns.
+Two trials showed the last two rows. Run gain-trial buffered the wide nets
+by gain (``repair_design -buffer_gain 4``) in place of the planned trees. Its
+placement read +0.096 ns at 8.0 ns, but the buffers stood near their
+drivers, so the placement wire grew from 3.68 m to 4.51 m and the global
+routes from 5.43 m to 7.15 m, and global routing read -3.129 ns before
+repair. It was stopped there. With the planned trees the placement wire is
+3.73 m and the global routes 5.63 m. The first full trial of the planned
+trees read +0.029 ns after the clock tree and -1.837 ns after global
+routing, and one round of repair left -0.643 ns, short of the gate. Repair
+had read +0.198 ns on its own estimates of the nets that it created, which
+the incremental route undid. A second round on that database reached
++0.206 ns, so the stage now repeats the round.
