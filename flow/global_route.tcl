@@ -89,24 +89,30 @@ set setup_threshold  [expr {$eco_setup_margin + $routing_drift}]
 set repair_rounds    3
 
 # Antenna diodes load the nets that they guard, and in the trial they took
-# the worst slack from +0.206 to +0.034 ns after repair. So each round
-# starts with antenna repair and ends once setup meets the gate on the
-# repaired nets.
-set round 0
-while {1} {
-    repair_antennas -iterations 5 -ratio_margin 20
-    estimate_parasitics -global_routing
-    if {[sta::worst_slack -scene slow -max] >= $setup_threshold || $round == $repair_rounds} break
-    incr round
+# the worst slack from +0.206 to +0.034 ns after repair. Repair after
+# antenna repair stops with EST-0104 (inconsistent parasitics state), so the
+# rounds aim 0.2 ns past the gate for the diodes, and antenna repair follows
+# them once.
+set antenna_allowance 0.2
+
+for {set round 1} {$round <= $repair_rounds} {incr round} {
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin [expr {$setup_threshold + $antenna_allowance + 0.05}] \
+        -repair_tns 100 -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion
     estimate_parasitics -global_routing
     puts "After repair round $round"
     puts [corner_slacks]
+    if {[sta::worst_slack -scene slow -max] >= $setup_threshold + $antenna_allowance} break
 }
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas -report_file $::env(REPORT_DIR)/global_route_antennas.log
 global_connect
