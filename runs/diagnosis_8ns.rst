@@ -142,7 +142,8 @@ Wire values of the estimates               Fitted per-layer R and C, scaled per 
 Gate ahead of detailed routing             The ECO's setup margin of 0.1 ns plus the 0.07 ns
                                            of drift that remains
 Repair at global route                     Up to three rounds, each with an incremental route,
-                                           aiming 0.2 ns past zero
+                                           until setup is 0.2 ns past the gate, then antenna
+                                           repair
 =========================================  ====================================================
 
 Two trials showed the last two rows. Run gain-trial buffered the wide nets
@@ -156,4 +157,19 @@ trees read +0.029 ns after the clock tree and -1.837 ns after global
 routing, and one round of repair left -0.643 ns, short of the gate. Repair
 had read +0.198 ns on its own estimates of the nets that it created, which
 the incremental route undid. A second round on that database reached
-+0.206 ns, so the stage now repeats the round.
++0.206 ns, so the stage now repeats the round. Antenna repair after the
+rounds then took the slack to +0.034 ns, and a repair round after antenna
+repair stopped with EST-0104 (inconsistent parasitics state). The rounds
+therefore aim 0.2 ns past the gate, and antenna repair follows them once.
+The planned-tree trial then read:
+
+====================================  ==========  ==========  ==========
+Step at global route                  Setup WNS   Setup TNS   Hold fast
+====================================  ==========  ==========  ==========
+After global routing                  -1.837      -97.070     -0.099
+After repair round 1                  -0.262      -0.727      -0.066
+After repair round 2                  +0.427      0.000       -0.066
+After antenna repair (gate +0.17)     +0.427      0.000       -0.066
+====================================  ==========  ==========  ==========
+
+Hold is repaired after the clock tree and in the ECO, not here.
