@@ -4,11 +4,19 @@
 # ==============================================================================
 
 include = "signoff/hccc_decoder.limits.toml"
+name    = "hccc_decoder$variant"
 design  = "design.json"
 patience = 4
 
 # s_axi_aclk is clk divided by two at the top, rising edges aligned
 related_clocks = [["clk", "s_axi_aclk"]]
+
+# The 120 MHz grade is timed on the same layout under its own name, with
+# -D variant=-120 -D func_sdc=constraints/func_120.sdc and an output folder
+# of its own.
+[vars]
+variant  = ""
+func_sdc = "constraints/func.sdc"
 
 [files]
 synth = "build/synth/hccc_decoder.synth.v"
@@ -21,7 +29,7 @@ gds   = "build/final/hccc_decoder.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
