@@ -17,14 +17,21 @@ link_design abutment_top
 # uncertainty holds the top's skew. The clocks are propagated, because with
 # ideal clocks the timer takes each model's own clock tree out of its arcs,
 # and the two instances' tree spreads then no longer cancel.
-create_clock -name clk -period 8.333 [get_ports clk]
+# Periods of the grade that sign-off judges, in the order of design.json
+set channel [open design.json]
+set periods [lmap {match value} [regexp -all -inline {"period_ns":\s*([0-9.]+)} [read $channel]] { set value }]
+close $channel
+lassign $periods core_period axi_period
+if {$axi_period eq ""} { error "design.json gives no period for both clocks" }
+
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 set_propagated_clock [get_clocks clk]
 
 # s_axi_aclk is clk divided by two, each rising edge within 0.5 ns of the
 # coincident clk edge at the pins.
-create_clock -name s_axi_aclk -period 16.666 [get_ports s_axi_aclk]
+create_clock -name s_axi_aclk -period $axi_period [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 0.25 [get_clocks s_axi_aclk]
 set_clock_uncertainty -hold  0.05 [get_clocks s_axi_aclk]
 set_clock_latency -source -early -0.5 [get_clocks s_axi_aclk]
