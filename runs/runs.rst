@@ -11,7 +11,8 @@ Decoder Runs
 Every run of the flow that decided something is listed below, failed ones
 too. Timing is at the slow corner with 5% derates and 0.25 ns setup
 uncertainty. Cell area is the standard-cell area without the SRAM macros.
-A dash means that the stage was not reached.
+A dash means that the stage was not reached. Runs up to clean are timed
+at 8.333 ns, the period of release 1.0, and the later ones at 8.0 ns.
 
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 Run           Commit   Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
@@ -32,6 +33,9 @@ eco-margin    5f67454  Sign-off        +0.426    0.000     +0.051     0         
 closure-a     ec4020c  Sign-off        -0.036    -0.075    +0.027     0         0      845,501
 closure       eefaebe  Sign-off        +0.166    0.000     +0.047     0         0      846,138
 clean         c6913c6  Sign-off        +0.166    0.000     +0.047     0         0      846,138
+rebuild-1.0   185ac42  ECO, views      -0.167    -2.046    +0.047     0         0      846,138
+gain-trial    7475f39  Global route    -3.129    -174.276  -0.272     0         -      not taken
+tree-trial    fae83b3  Global route    +0.427    0.000     -0.066     0         -      not taken
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
@@ -72,3 +76,11 @@ is written by ``signoff run ... --record`` and is not edited by hand.
   restarted (``clean.rst``). Its layout equals run closure's, and sign-off
   gives SIGNOFF OPEN with only the mutants open. ``signoff.csv`` is its
   ``--record``.
+* rebuild-1.0: release 1.0 rebuilt from main and timed at 8.0 ns stage by
+  stage (``diagnosis_8ns.rst``). Its layout equals run clean's. Figures are
+  the final database's at 8.0 ns.
+* gain-trial: wide nets buffered by gain, stopped after global routing,
+  whose figures before repair are given (``diagnosis_8ns.rst``).
+* tree-trial: planned trees for wide nets and fitted wire values, run to the
+  gate of global routing in four steps, whose last figures are given
+  (``diagnosis_8ns.rst``).
