@@ -97,3 +97,11 @@ reason = "registers are word aligned, so address bits 1:0 are ignored, and no wr
 committed = "views/hccc_decoder.lef"
 built     = "build/views/hccc_decoder.lef"
 
+
+[[rebuilt]]
+committed = "views/hccc_decoder_*.lib"
+built     = "build/views/hccc_decoder_*.lib"
+
+[[rebuilt]]
+committed = "views/hccc_decoder*.sdc"
+built     = "build/views/hccc_decoder*.sdc"
