@@ -8,13 +8,14 @@
 
 source flow/load.tcl
 
+# The parasitics come first, because the port budgets count from the
+# register whose clock arrives at the tree's mean.
 read_db $::env(ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 foreach corner $timing_corners {
     read_spef -corner $corner $::env(SPEF)_$corner.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 set inputs  [get_ports -filter "direction == input"]
 set outputs [get_ports -filter "direction == output"]
