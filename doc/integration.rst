@@ -21,9 +21,9 @@ macro must draw nothing there. The LEF states the notch as the macro's outline
 less the notch. The outline is frozen, and its size and the notch's position
 are given in the specification, section 9.
 
-The figures below come from run closure. Run clean, from which release 1.0
-is built, gave the same DEF and parasitics, so they hold for the hand-off
-views as well.
+The layout figures below come from run release-1.1, from which release 1.1
+is built. Its LEF equals release 1.0's, so the outline, notch, pins and
+supply straps are those of release 1.0 (runs closure and clean).
 
 The west inputs of the first instance and the east outputs of the last are
 driven and loaded by the top. An unused chain input must be tied inactive
@@ -57,7 +57,7 @@ and keep the kit's spacing for each layer from the west and south edges. The
 LEF obstructs Metal1 to TopMetal1, the vias between them included, over the
 whole outline outside the notch, so the top places and routes nothing there
 on those layers. TopVia2 and TopMetal2 belong to the top over the whole
-macro, notch included. The layout check of run closure found no shape drawn
+macro, notch included. The layout check of run release-1.1 found no shape drawn
 in the notch.
 
 2 Pins
@@ -67,7 +67,8 @@ Every signal pin is a rectangle on the macro's edge, 0.20 um wide and 1.00 um
 deep. The table gives each pin's centre along its edge from the macro's
 south-west corner, as x on the south edge and as y on the west and east
 edges. Bit n of a bus lies at the first offset plus n pitches. The offsets
-are those of the LEF of run closure, which the frozen floorplan fixes.
+are those of release 1.0's LEF, which the frozen floorplan fixes and release
+1.1 keeps.
 
 The budget is the time that the top may use outside the macro in the
 functional mode, measured from the clock at the macro's registers
@@ -155,23 +156,23 @@ Each model gives the earliest and the latest path of each clock tree from
 its pin (``min_clock_tree_path`` and ``max_clock_tree_path``). The earliest
 ``clk`` paths end at the SRAM clock pins, which are clocked about 1 ns ahead
 of the registers on purpose. The rising-edge figures of the models of run
-closure are given in the following table.
+release-1.1 are given in the following table. They do not depend on the
+grade.
 
 =======  ================  ================  ===================  ===================
 Corner   clk earliest      clk latest        s_axi_aclk earliest  s_axi_aclk latest
 =======  ================  ================  ===================  ===================
-slow     0.772 ns          2.268 ns          2.102 ns             2.117 ns
-typ      0.493 ns          1.460 ns          1.323 ns             1.337 ns
-fast     0.345 ns          1.011 ns          0.910 ns             0.925 ns
+slow     0.624 ns          2.024 ns          1.893 ns             1.912 ns
+typ      0.418 ns          1.360 ns          1.193 ns             1.208 ns
+fast     0.300 ns          0.987 ns          0.821 ns             0.836 ns
 =======  ================  ================  ===================  ===================
 
 The port budgets of section 2 are measured from the clock pin of one macro
 register, chosen for an arrival at the mean of the tree. On the routed
-database of run closure, with its extracted parasitics and without
-derates, that mean was 2.031 ns,
-1.306 ns and 0.893 ns for ``clk`` and 2.134 ns, 1.346 ns and 0.928 ns for
-``s_axi_aclk`` at slow, typical and fast. The latest ``clk`` register was
-reached at 2.520 ns at slow.
+database of run release-1.1, with its extracted parasitics and without
+derates, that mean was 1.986 ns, 1.285 ns and 0.884 ns for ``clk`` and
+1.927 ns, 1.216 ns and 0.839 ns for ``s_axi_aclk`` at slow, typical and
+fast. The latest ``clk`` register was reached at 2.289 ns at slow.
 
 The top balances its tree so that its own registers at the chain ends and at
 the AXI4-Lite and scan ports see the clock when the macro's registers do,
@@ -188,10 +189,10 @@ because every chain signal crosses the shared edge from a register in the
 west instance to a register in the east one. The two-instance check times
 these crossings with the Liberty models, one clock net at both pins,
 0.25 ns setup and 0.05 ns hold uncertainty for the top's skew, and the 5%
-derates. Its worst setup slack was 3.731 ns at slow and its worst hold
-slack 0.403 ns at fast (run closure), so the ``clk`` of an east instance
-may trail that of its west neighbour by less than 0.403 ns beyond the
-0.05 ns uncertainty.
+derates, at the 125 MHz periods. Its worst setup slack was 3.966 ns at slow
+and its worst hold slack 0.411 ns at fast (run release-1.1), so the ``clk``
+of an east instance may trail that of its west neighbour by less than
+0.411 ns beyond the 0.05 ns uncertainty.
 
 3.3 AXI clock window
 --------------------
@@ -204,6 +205,37 @@ instance's pin, within 0.5 ns early or late. The constraints give
 ``s_axi_aclk`` a source latency of -0.5 ns early and +0.5 ns late, and the
 paths between the two domains are timed across that window in one core
 period (specification, section 8).
+
+3.4 Speed grades
+----------------
+
+A row runs at one grade, 125 MHz (``clk`` at 8.0 ns, ``s_axi_aclk`` at
+16.0 ns) or 120 MHz (8.333 ns and 16.666 ns), and the same macro and views
+serve both. The port budgets, the AXI clock window of 0.5 ns each way and
+the clock insertion of section 3.1 are the same in both grades. The
+following table gives the figures that differ. The 125 MHz column comes
+from the sign-off of run release-1.1, and the 120 MHz column from the
+partial run of the same layout at its periods. Port slack is the worst of
+each port group with the budgets of section 2 (``scripts/port_slack.tcl``),
+setup at slow and hold at fast.
+
+==========================================  ====================  ====================
+Figure                                      125 MHz               120 MHz
+==========================================  ====================  ====================
+Setup slack, worst path at slow             +0.093 ns             +0.426 ns
+Hold slack, worst path at fast              +0.050 ns             +0.050 ns
+Chain inputs, setup and hold                +1.210, +0.093 ns     +1.543, +0.093 ns
+Chain outputs, setup and hold               +3.438, +0.182 ns     +3.771, +0.182 ns
+AXI4-Lite inputs, setup and hold            +0.369, +0.051 ns     +1.035, +0.051 ns
+AXI4-Lite outputs, setup and hold           +2.010, +0.053 ns     +2.676, +0.053 ns
+Power, workload at typical                  64.4 mW               61.8 mW (estimate)
+Static IR drop, worst rail                  1.32 mV (0.110%)      1.27 mV (estimate)
+==========================================  ====================  ====================
+
+The 120 MHz power and drop are estimates: the dynamic power of the 125 MHz
+run is scaled by 120/125 and the leakage kept, and the drop is scaled with
+the current. The AXI4-Lite inputs leave the least margin at 125 MHz, since
+their 9.0 ns outside budget is fixed while the AXI period shrinks to 16.0 ns.
 
 4 Resets and start-up
 =====================
@@ -239,7 +271,8 @@ top's share is what the macro's own drop leaves.
 6.1 Straps
 ----------
 
-The LEF of run closure gives 28 straps of each net as its supply pins.
+Release 1.0's LEF, which release 1.1 keeps, gives 28 straps of each net as
+its supply pins.
 They are given in the following table.
 
 ===============================  ==========================================
@@ -278,14 +311,14 @@ so the rule concerns only the top's own lines.
 6.3 IR-drop share
 -----------------
 
-Sign-off's static analysis of run closure, with ideal supplies on the
-28 TopMetal1 pin shapes of each net and 60.6 mW of power, gave a worst drop
-of 1.24 mV (0.10%) on VDD and 1.33 mV (0.11%) on VSS. The requirement is 3%
-static drop per rail in total, 36 mV at 1.2 V, for the macro and the top
-together. The specification gives the macro no share of its own, so the
-share left to the top, from its supply to the macro's straps and through
-TopMetal2 and TopVia2, is 34.8 mV on VDD and 34.7 mV on VSS for each
-instance at that power.
+Sign-off's static analysis of run release-1.1, with ideal supplies on the
+28 TopMetal1 pin shapes of each net and 64.4 mW of power at 125 MHz, gave a
+worst drop of 1.32 mV (0.11%) on VDD and 1.26 mV (0.11%) on VSS. The
+requirement is 3% static drop per rail in total, 36 mV at 1.2 V, for the
+macro and the top together. The specification gives the macro no share of
+its own, so the share left to the top, from its supply to the macro's
+straps and through TopMetal2 and TopVia2, is 34.7 mV on VDD and 34.7 mV on
+VSS for each instance at that power.
 
 7 Scan
 ======
@@ -294,7 +327,8 @@ Every flip-flop is in one of 8 scan chains, each from ``scan_in[n]`` to
 ``scan_out[n]``. Shift runs at 50 ns (20 MHz) on both clocks with
 ``test_mode`` and ``scan_en`` at 1 and the clock divider bypassed. A full
 load takes as many cycles as the longest chain, 1,108 cycles or 55.4 us.
-The chain lengths of the final netlist of run closure are given below.
+The chain lengths of the final netlist of run release-1.1, which equal
+release 1.0's, are given below.
 
 =======  ==========  ==========
 Chain    Clock       Flip-flops
@@ -344,7 +378,7 @@ role, so a top that reads them must not treat the two as signals.
 -------------
 
 The LEF states no obstruction and no pin on TopVia2 or TopMetal2. Nothing is
-drawn on either layer. The GDS of run closure holds no shape on them, and
+drawn on either layer. The GDS of run release-1.1 holds no shape on them, and
 the database holds no wire, via or pin on them. The database does hold one
 routing obstruction on every layer over the notch, TopVia2 and TopMetal2
 included, from (1,496.98, 1,066.78) um to the die corner. It kept the

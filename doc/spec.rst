@@ -580,8 +580,8 @@ Core to AXI and back                   8.0 ns                    Across the 0.5 
 The SRAM clock window is set at the slow corner, where the SRAMs' input hold
 is longest. The advance comes from the difference in buffer delay between
 the SRAM clock branch and the register tree, so it shrinks with every delay
-at the faster corners (0.41 to 0.46 ns at fast), where the SRAMs need less
-hold. Sign-off's hold at fast judges the SRAM inputs there, and the clock
+at the faster corners (0.44 to 0.50 ns at fast in release 1.1), where the
+SRAMs need less hold. Sign-off's hold at fast judges the SRAM inputs there, and the clock
 check reports the advance at every corner.
 
 Every stage that extracts parasitics (routing, ECO and the hand-off views)

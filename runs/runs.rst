@@ -35,7 +35,8 @@ closure       eefaebe  Sign-off        +0.166    0.000     +0.047     0         
 clean         c6913c6  Sign-off        +0.166    0.000     +0.047     0         0      846,138
 rebuild-1.0   185ac42  ECO, views      -0.167    -2.046    +0.047     0         0      846,138
 gain-trial    7475f39  Global route    -3.129    -174.276  -0.272     0         -      not taken
-tree-trial    fae83b3  Global route    +0.427    0.000     -0.066     0         -      not taken
+tree-trial    fae83b3  ECO, views      +0.093    0.000     +0.050     0         0      874,898
+release-1.1   cf4cf76  Sign-off        +0.093    0.000     +0.050     0         0      874,898
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
@@ -82,5 +83,9 @@ is written by ``signoff run ... --record`` and is not edited by hand.
 * gain-trial: wide nets buffered by gain, stopped after global routing,
   whose figures before repair are given (``diagnosis_8ns.rst``).
 * tree-trial: planned trees for wide nets and fitted wire values, run to the
-  gate of global routing in four steps, whose last figures are given
-  (``diagnosis_8ns.rst``).
+  gate of global routing in four steps (``diagnosis_8ns.rst``) and then to
+  the views kept in ``views/``. Its layout equals run release-1.1's, whose
+  area it shows.
+* release-1.1: one uninterrupted ``make signoff`` in a fresh clone at 8.0 ns
+  (``release_1_1.rst``). Sign-off gives SIGNOFF OPEN with only the mutants
+  open, and ``signoff.csv`` is its ``--record``.
