@@ -11,13 +11,14 @@ integration notes are in `doc/`.
 
 ![Floorplan of run release-1.1: the six SRAM macros (E0 to E3, C0, C1) in orange, placed cells in blue, the notch hatched in red, pin groups as black bars on the west, east and south edges](runs/floorplan.png)
 
-Release 1.1 is the 125 MHz grade, signed off with the core clock at 8.0 ns
-and the AXI clock at 16.0 ns. It keeps release 1.0's RTL, function,
+Release 1.1 is the 125 MHz grade, judged by sign-off with the core clock at
+8.0 ns and the AXI clock at 16.0 ns. It keeps release 1.0's RTL, function,
 registers, interface, outline, notch, pins and supply straps, and its LEF
 equals release 1.0's. The macro is not signed off, because 25 of 30 drawn
 mutants are caught where the sign-off command needs 26, as in release 1.0
 (`signoff/pending`). Everything else passes in run release-1.1, one
-uninterrupted `make signoff` from a fresh clone: setup and hold at every
+uninterrupted `make signoff` from a fresh clone, which took the views kept
+in `views/` by a fast-forward pull before its sign-off stage: setup and hold at every
 corner in both modes, slew and capacitance, clocks, DRC, LVS, antennas, the
 grid, IR drop, the rebuilt views and every own check. Sign-off's verdict is
 `SIGNOFF OPEN`, with the mutants as the only open item.
