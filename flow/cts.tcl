@@ -21,14 +21,15 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # The loads of each tie kind are grouped again, eight to a tie cell, in bands
 # of 20 um and by x within a band. The placed database groups them by x
 # alone, so that each tie net runs up a column of the die and across the SRAM
-# pairs, which no vertical route can cross.
+# pairs, which no vertical route can cross. The spares keep their cluster's
+# ties.
 proc regroup_ties {master_name port group_size} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set band   [expr {20 * [$block getDbUnitsPerMicron]}]
     set keyed  {}
     foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $master} continue
+        if {[$inst getMaster] ne $master || [string match spare_* [$inst getName]]} continue
         set net [[$inst findITerm $port] getNet]
         if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
         foreach iterm [$net getITerms] {
@@ -222,8 +223,8 @@ proc clock_sinks {inst} {
     return $sinks
 }
 
-proc trim_round {target step} {
-    set block [ord::get_db_block]
+# Register arrivals at slow by pin name, with the latest register's pin
+proc register_arrivals {} {
     lassign [::clock_arrival::measure clk] name pins means
     set arrivals {}
     set latest 0.0
@@ -236,6 +237,12 @@ proc trim_round {target step} {
             set latest_iterm $iterm
         }
     }
+    return [list $arrivals $latest $latest_iterm]
+}
+
+proc trim_round {target step} {
+    set block [ord::get_db_block]
+    lassign [register_arrivals] arrivals latest latest_iterm
     set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
     if {$latest <= $target} { return 0 }
 
@@ -270,6 +277,60 @@ while {[trim_round $trim_target $trim_step]} {
     estimate_parasitics -placement
 }
 puts "Trees after removing $trimmed delay buffers"
+puts [clock_latencies]
+
+# Late branches
+# The delay buffers of the ungated tree stand at its root, so the trim
+# cannot reach a late leaf whose lateness comes from a slow trunk stage. In
+# the first build with spare flip-flops, a trunk net behind an sg13g2_buf_8
+# spanned 350 um and took 0.28 ns to its leaf, 0.2 ns past the target.
+# While the latest register ends past the target, the buffer ahead of the
+# slowest stage on its path is sized up one step. A size that brings any
+# register ahead of the tree's earliest arrival is taken back.
+set larger_buffer {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set sizing_limit  40
+
+proc output_arrival {inst} {
+    set pin [get_pins [$inst getName]/[expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]]
+    return [pin_clock_arrival $pin clk slow]
+}
+
+proc sizing_candidate {target tried} {
+    lassign [register_arrivals] arrivals latest latest_iterm
+    if {$latest <= $target} { return "" }
+    set best ""
+    set best_delay 0.0
+    set iterm $latest_iterm
+    while {[set driver [clock_driver $iterm]] ne ""} {
+        set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
+        if {$input eq "NULL" || [set upstream [clock_driver $input]] eq ""} break
+        set delay [expr {[output_arrival $driver] - [output_arrival $upstream]}]
+        set master [[$upstream getMaster] getName]
+        if {[dict exists $::larger_buffer $master] && $upstream ni $tried && $delay > $best_delay} {
+            set best $upstream
+            set best_delay $delay
+        }
+        set iterm $input
+    }
+    return $best
+}
+
+set earliest [tcl::mathfunc::min {*}[dict values [lindex [register_arrivals] 0]]]
+set sized {}
+set tried {}
+while {[llength $tried] < $sizing_limit && [set candidate [sizing_candidate $trim_target $tried]] ne ""} {
+    lappend tried $candidate
+    set master [[$candidate getMaster] getName]
+    $candidate swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
+    estimate_parasitics -placement
+    if {[tcl::mathfunc::min {*}[dict values [lindex [register_arrivals] 0]]] < $earliest} {
+        $candidate swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+    } else {
+        lappend sized "[$candidate getName] ([dict get $larger_buffer $master])"
+    }
+}
+puts "Trees after sizing up [llength $sized] of [llength $tried] trunk buffers tried: $sized"
 puts [clock_latencies]
 
 # ------------------------------------------------------------------------------

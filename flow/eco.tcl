@@ -192,11 +192,11 @@ proc larger_master {master} {
 }
 
 # Size a driver up within its family, or buffer its output when no larger
-# size is left. Returns what was done.
+# size is left. A spare is never sized. Returns what was done.
 proc strengthen_driver {driver buffer_name} {
     set inst [$driver getInst]
     if {[[$inst getMaster] isBlock]} { return "" }
-    set larger [larger_master [$inst getMaster]]
+    set larger [expr {[string match spare_* [$inst getName]] ? "NULL" : [larger_master [$inst getMaster]]}]
     if {$larger ne "NULL"} {
         $inst swapMaster $larger
         if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }

@@ -7,6 +7,7 @@ source flow/load.tcl
 source flow/floorplan_settings.tcl
 source flow/common.tcl
 source flow/scan_chains.tcl
+source flow/spares.tcl
 
 load_stage $::env(STAGE_DIR)/2_2_pdn.odb
 set block [ord::get_db_block]
@@ -115,6 +116,18 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "$port_side port-side registers"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The clusters stand at their planned sites before global placement, fixed,
+# so that the placer and legalization work round them. Spare gates, their
+# ties and tie nets are dont_touch, so that repair neither uses nor sizes
+# them. The spare flip-flops are not: they join the scan chains below, their
+# chain inputs take hold buffers like any other, and the tree builder stops
+# on a dont_touch sink (ODB-0370).
+insert_spares
 
 # ------------------------------------------------------------------------------
 # Global placement
@@ -261,14 +274,14 @@ write_db $::env(STAGE_DIR)/3_1_place_gp.odb
 # Ties
 # Synthesis leaves one tie cell of each kind for the whole design, and the
 # kit's flip-flops need a tied reset pin. Each group of eight neighbouring
-# loads gets its own tie cell instead.
+# loads gets its own tie cell instead. The spares keep their cluster's ties.
 proc share_ties {master_name port group_size} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set band   [expr {20 * [$block getDbUnitsPerMicron]}]
     set ties {}
     foreach inst [$block getInsts] {
-        if {[$inst getMaster] eq $master} { lappend ties $inst }
+        if {[$inst getMaster] eq $master && ![string match spare_* [$inst getName]]} { lappend ties $inst }
     }
     set count 0
     foreach tie $ties {

@@ -105,7 +105,9 @@ proc stitch_scan_chains {chains axi_chain} {
         }
     }
 
-    # Core-domain chains take vertical stripes of equal flip-flop count.
+    # Core-domain chains take vertical stripes of equal flip-flop count. A
+    # run that crosses a stripe's end is split there when it is longer than
+    # a synchronizer, and otherwise goes to the stripe that takes more of it.
     set core_count 0
     set keyed {}
     foreach run $core_runs {
@@ -116,12 +118,29 @@ proc stitch_scan_chains {chains axi_chain} {
     set filled 0
     set index 0
     set band [expr {30 * [$block getDbUnitsPerMicron]}]
+    set longest_whole_run 3
     foreach item [lsort -integer -index 0 $keyed] {
         set run [lindex $item 1]
-        dict lappend stripes $index $run
-        incr filled [llength $run]
-        if {$filled >= ($index + 1) * $core_count / double($core_chains) && $index < $core_chains - 1} {
+        while {$index < $core_chains - 1 && $filled + [llength $run] > ($index + 1) * $core_count / double($core_chains)} {
+            set room [expr {int(round(($index + 1) * $core_count / double($core_chains) - $filled))}]
+            if {[llength $run] > $longest_whole_run} {
+                set part [lrange $run 0 [expr {$room - 1}]]
+                set run  [lrange $run $room end]
+            } elseif {$room > [llength $run] / 2.0} {
+                set part $run
+                set run  {}
+            } else {
+                set part {}
+            }
+            if {[llength $part]} {
+                dict lappend stripes $index $part
+                incr filled [llength $part]
+            }
             incr index
+        }
+        if {[llength $run]} {
+            dict lappend stripes $index $run
+            incr filled [llength $run]
         }
     }
 

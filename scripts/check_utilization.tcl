@@ -68,6 +68,18 @@ puts [format "INFO  cell area %.0f um2, macro area %.0f um2, core %.0f um2 less 
 
 # The layout must keep the floorplan that the figure was taken from
 read_db $::env(LAYOUT_ODB)
+
+# Spares, which join at the start of placement
+set spare_area 0.0
+set spare_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um2 $start_block [$master getWidth] [$master getHeight]]}]
+    incr spare_count
+}
+puts [format "INFO  %d spare cells, %.0f um2, %.2f%% at the start of placement with them" $spare_count $spare_area \
+    [expr {100 * ($cell_area + $spare_area + $macro_area) / $free_area}]]
 set same [expr {[outline [ord::get_db_block]] eq $start_outline}]
 set message [format "%.2f%% at the start of placement (%.0f%% +- %.1f)" $utilization $target $tolerance]
 if {!$same} {
