@@ -7,6 +7,7 @@ source flow/load.tcl
 source flow/floorplan_settings.tcl
 source flow/common.tcl
 source flow/report.tcl
+source flow/spares.tcl
 
 load_stage $::env(PLACED_ODB)
 set block [ord::get_db_block]
@@ -494,6 +495,7 @@ puts [corner_slacks]
 
 set hold_margin 0.05
 repair_timing -hold_margin $hold_margin -repair_tns 100 -verbose
+restore_spares
 
 detailed_placement
 optimize_mirroring

@@ -7,6 +7,7 @@ source flow/load.tcl
 source flow/floorplan_settings.tcl
 source flow/common.tcl
 source flow/report.tcl
+source flow/spares.tcl
 
 load_stage $::env(ROUTED_ODB)
 set block [ord::get_db_block]
@@ -361,6 +362,7 @@ repair_slow_stages
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin $hold_margin
+restore_spares
 
 # Hold endpoints that the repair leaves get a delay cell ahead of the pin,
 # where setup has room for it. Path ends die with the next timing update, so

@@ -7,6 +7,7 @@ source flow/load.tcl
 source flow/floorplan_settings.tcl
 source flow/common.tcl
 source flow/report.tcl
+source flow/spares.tcl
 
 load_stage $::env(CTS_ODB)
 set block [ord::get_db_block]
@@ -99,6 +100,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin [expr {$setup_threshold + $antenna_allowance + 0.05}] \
         -repair_tns 100 -verbose
+    restore_spares
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion

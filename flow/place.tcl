@@ -327,6 +327,7 @@ report_wns -digits 3
 
 # Setup repair against ideal clocks
 repair_timing -setup -skip_last_gasp
+restore_spares
 
 write_db $::env(STAGE_DIR)/3_2_place_repair.odb
 

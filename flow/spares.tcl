@@ -277,3 +277,23 @@ proc insert_spares {} {
     puts "Spare clusters: $cluster placed, $dropped grid sites dropped"
     dict for {master count} $totals { puts [format "  %-22s %4d" $master $count] }
 }
+
+# Repair may size a spare flip-flop, which is not dont_touch, and a fixed
+# cell that grows overlaps its neighbours (DPL-0033 in the first trial's
+# global routing). Every spare gets its planned cell back after each repair.
+proc restore_spares {} {
+    set planned {tie_low sg13g2_tielo tie_high sg13g2_tiehi}
+    foreach {kind master_name count} [concat $::spare_cells $::spare_axi_cells] {
+        dict set planned $kind $master_name
+    }
+    set restored {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_([a-z0-9_]+)_\d\d_\d+$} [$inst getName] -> kind]} continue
+        set master_name [dict get $planned $kind]
+        if {[[$inst getMaster] getName] eq $master_name} continue
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+        lappend restored [$inst getName]
+    }
+    puts "Spares given their planned cells back: [llength $restored] $restored"
+}
+
