@@ -95,7 +95,7 @@ $(FLOORPLAN_ODB): $(HASHES)/pdn.sha
 
 place: $(PLACED_ODB)
 
-$(HASHES)/place.sha: $(FLOORPLAN_ODB) flow/place.tcl flow/scan_chains.tcl $(STAGE_COMMON)
+$(HASHES)/place.sha: $(FLOORPLAN_ODB) flow/place.tcl flow/scan_chains.tcl flow/spares.tcl $(STAGE_COMMON)
 
 $(PLACED_ODB): $(HASHES)/place.sha
 	@mkdir -p $(REPORTS) $(@D)
@@ -131,7 +131,7 @@ ECO_ODB      := build/eco/hccc_decoder.odb
 FINAL_ODB    := build/final/hccc_decoder.odb
 FINAL_DEF    := build/final/hccc_decoder.def
 FINAL_GDS    := build/final/hccc_decoder.gds
-PNR_COMMON   := $(STAGE_COMMON) flow/report.tcl
+PNR_COMMON   := $(STAGE_COMMON) flow/report.tcl flow/spares.tcl
 
 .PHONY: cts global-route route eco final gds
 cts: $(CTS_ODB)
@@ -218,9 +218,22 @@ $(FINAL_ODB): $(HASHES)/final.sha
 # scripts/gds_stamp.py sets those dates to zero, so that the same DEF gives
 # the same GDS, byte for byte.
 GDS_FILES  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
-GDS_TECH   := build/final/hccc_decoder.lyt
-GDS_STREAM := build/final/hccc_decoder_stream.gds
-GDS_DEF     = $(realpath $(FINAL_DEF))
+GDS_EMPTY  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Stream of DEF $(1) to GDS $(2), logged in $(3)
+define stream_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(dir $(2))hccc_decoder.lyt --lef-files $(LEFS) --reference-dir $(dir $(realpath $(1))) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+	$(call timed,GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=hccc_decoder \
+	    -rd in_def=$(realpath $(1)) -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$(2).stream \
+	    -rd tech_file=$(dir $(2))hccc_decoder.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(3) 2>&1,gds)
+	@if grep -q -E 'Macro not found in LEF file|Invalid via name' $(3); then \
+	    echo "KLayout did not find the LEFs, see $(3)"; exit 1; fi
+	python3 scripts/gds_stamp.py $(2).stream $(2)
+	rm $(2).stream
+endef
 
 gds: $(FINAL_GDS)
 
@@ -228,32 +241,28 @@ $(HASHES)/gds.sha: $(FINAL_ODB) $(GDS_FILES) $(LEFS) $(PLATFORM_DIR)/sg13g2.lyt 
                    scripts/gds_stamp.py
 
 $(FINAL_GDS): $(HASHES)/gds.sha
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	    --output $(GDS_TECH) --lef-files $(LEFS) --reference-dir $(dir $(GDS_DEF)) \
-	    --map-files $(PLATFORM_DIR)/sg13g2.map
-	$(call timed,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' klayout -zz -rd design_name=hccc_decoder \
-	    -rd in_def=$(GDS_DEF) -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$(GDS_STREAM) \
-	    -rd tech_file=$(GDS_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(LOGS)/6_gds.log 2>&1,gds)
-	@if grep -q -E 'Macro not found in LEF file|Invalid via name' $(LOGS)/6_gds.log; then \
-	    echo "KLayout did not find the LEFs, see $(LOGS)/6_gds.log"; exit 1; fi
-	python3 scripts/gds_stamp.py $(GDS_STREAM) $@
-	rm $(GDS_STREAM)
+	$(call stream_gds,$(FINAL_DEF),$@,$(LOGS)/6_gds.log)
 
-# Pictures of macros, notch, pins and placed cells, and of the clock-tree
-# buffers and gates by cell size, with no routing
+# Pictures of macros, notch, pins and placed cells, of the clock-tree
+# buffers and gates by cell size, and of the spare cells by kind, with no
+# routing
 FLOORPLAN_PNG  := build/final/hccc_decoder_floorplan.png
 CLOCK_TREE_PNG := build/final/hccc_decoder_clock_tree.png
+SPARE_PNG      := build/final/hccc_decoder_spares.png
 
 .PHONY: picture
-picture: $(FLOORPLAN_PNG) $(CLOCK_TREE_PNG)
+picture: $(FLOORPLAN_PNG) $(CLOCK_TREE_PNG) $(SPARE_PNG)
 
-$(FLOORPLAN_PNG): $(FINAL_ODB) scripts/floorplan_image.py
+$(FLOORPLAN_PNG): $(FINAL_ODB) scripts/floorplan_image.py scripts/layout_picture.py
 	klayout -zz -r scripts/floorplan_image.py -rd def_file=$(FINAL_DEF) \
 	    -rd image=$@ -rd width=900 -rd lefs="$(LEFS)"
 
-$(CLOCK_TREE_PNG): $(FINAL_ODB) scripts/clock_tree_image.py
+$(CLOCK_TREE_PNG): $(FINAL_ODB) scripts/clock_tree_image.py scripts/layout_picture.py
 	klayout -zz -r scripts/clock_tree_image.py -rd def_file=$(FINAL_DEF) \
+	    -rd image=$@ -rd width=1400 -rd lefs="$(LEFS)"
+
+$(SPARE_PNG): $(FINAL_ODB) scripts/spare_image.py scripts/layout_picture.py
+	klayout -zz -r scripts/spare_image.py -rd def_file=$(FINAL_DEF) \
 	    -rd image=$@ -rd width=1400 -rd lefs="$(LEFS)"
 
 # ------------------------------------------------------------------------------
@@ -269,7 +278,8 @@ VIEW_FILES   := $(VIEWS)/hccc_decoder.lef $(VIEWS)/hccc_decoder.v $(VIEWS)/hccc_
 VIEW_LIBS    := $(foreach c,$(VIEW_CORNERS),$(VIEWS)/hccc_decoder_$(c).lib)
 
 .PHONY: views
-views: $(VIEW_FILES) $(VIEW_LIBS) $(VIEWS)/hccc_decoder_shift.sdc $(VIEWS)/hccc_decoder.gds
+views: $(VIEW_FILES) $(VIEW_LIBS) $(VIEWS)/hccc_decoder_shift.sdc $(VIEWS)/hccc_decoder.gds \
+       $(VIEWS)/hccc_decoder_spares.csv
 
 $(VIEW_FILES) &: $(HANDOFF_ODB) flow/views.tcl flow/report.tcl flow/corners.tcl scripts/abstract_lef.py constraints/func.sdc constraints/common.sdc
 	@mkdir -p $(VIEWS)/work
@@ -290,6 +300,12 @@ $(VIEWS)/hccc_decoder_shift.sdc: $(VIEWS)/hccc_decoder_typ.spef flow/views_sdc.t
 
 $(VIEWS)/hccc_decoder.gds: $(HANDOFF_GDS)
 	cp $< $@
+
+# Spare cells by name, master, place, clock and tie cells
+$(VIEWS)/hccc_decoder_spares.csv: $(HANDOFF_ODB) scripts/spare_map.tcl flow/spares.tcl
+	@mkdir -p $(VIEWS)/work
+	SPARE_ODB=$(HANDOFF_ODB) SPARE_MAP=$@ $(OPENROAD) scripts/spare_map.tcl > $(VIEWS)/work/spares.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(VIEWS)/work/spares.log; rm -f $@; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -330,7 +346,7 @@ signoff-120: $(FINAL_GDS) views
 # the layout checks take the newest one, and the view checks fail.
 CHECKS        := build/checks
 OWN_CHECKS    := check-utilization check-xprop check-scan check-passthrough check-clock \
-                 check-liberty check-abutment check-layout
+                 check-liberty check-abutment check-layout check-spares
 HAVE_FINAL     = $(wildcard $(HANDOFF_ODB))
 LATEST_ODB     = $(firstword $(wildcard $(HANDOFF_ODB) build/eco/hccc_decoder.odb \
                  build/route/hccc_decoder.odb build/cts/hccc_decoder.odb) $(PLACED_ODB))
@@ -388,6 +404,11 @@ check-layout:
 	$(LAYOUT_PYTHON) scripts/check_layout.py --gds $(HANDOFF_GDS) --lef $(VIEWS)/hccc_decoder.lef \
 	    2>&1 | tee $(CHECKS)/$@.log
 
+check-spares:
+	@mkdir -p $(CHECKS)
+	SPARE_ODB=$(LATEST_ODB) SPARE_MAP=$(CHECKS)/hccc_decoder_spares.csv $(OPENROAD) scripts/spare_map.tcl 2>&1 \
+	    | grep -E '^(PASS|FAIL|INFO|Error)' | tee $(CHECKS)/$@.log
+
 # Every check runs, whatever the others give, and the summary takes the last
 # verdict line of each log.
 signoff-scripts:
@@ -403,3 +424,86 @@ signoff-scripts:
 	    echo "$${verdict:-FAIL  $$check: no verdict}"; \
 	done | tee $(CHECKS)/summary.txt
 	@! grep -q '^FAIL' $(CHECKS)/summary.txt
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+
+# A patch in eco/ is applied to a copy of the RTL, which is synthesized as
+# the design is. The cones of the changed registers in that netlist are
+# mapped on the spare kinds, wired on the spares of the final database and
+# routed with every other wire held, so that only metal and via masks
+# change. The ECO has a sign-off configuration of its own and runs the own
+# checks on its database. The rehearsal's patch leaves the function equal.
+ECO_PATCH     ?= eco/trial.patch
+ECO_REGISTERS ?= eco/trial.registers
+ECO_SETTINGS  ?= eco/trial.tcl
+ECO_DIR       := build/eco_metal
+ECO_WORK      := $(ECO_DIR)/work
+ECO_SYNTH     := $(ECO_DIR)/hccc_decoder.synth.v
+ECO_ODB       := $(ECO_DIR)/final/hccc_decoder.odb
+ECO_DEF       := $(ECO_DIR)/final/hccc_decoder.def
+ECO_GDS       := $(ECO_DIR)/final/hccc_decoder.gds
+ECO_RTL       := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
+ECO_OUT       ?= build/signoff-eco
+
+.PHONY: eco-synth eco-metal eco-signoff
+
+eco-synth: $(ECO_SYNTH)
+
+$(HASHES)/eco_synth.sha: $(RTL) $(ECO_PATCH) flow/config.mk flow/synth.tcl $(SDC) $(SLOW_LIBS)
+
+$(ECO_SYNTH): $(HASHES)/eco_synth.sha
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/orfs
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	patch -p1 -d $(ECO_DIR) < $(ECO_PATCH)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	    WORK_HOME=$(ECO_DIR)/orfs NUM_CORES=$(THREADS) VERILOG_FILES="$(ECO_RTL)" synth \
+	    > $(ECO_DIR)/synth.log 2>&1
+	cp $(ECO_DIR)/orfs/results/ihp-sg13g2/hccc_decoder/base/1_2_yosys.v $@
+
+# Cones of the changed registers, one NAME=KINDS a line in ECO_REGISTERS
+$(HASHES)/eco_cones.sha: $(ECO_SYNTH) $(ECO_REGISTERS) scripts/eco_cones.py flow/spares.tcl
+
+$(ECO_WORK)/cones.json: $(HASHES)/eco_cones.sha
+	@mkdir -p $(ECO_WORK)
+	registers=(); \
+	while read -r line; do \
+	    [[ -z "$$line" || "$$line" == \#* ]] || registers+=(--register "$$line"); \
+	done < $(ECO_REGISTERS); \
+	python3 scripts/eco_cones.py --netlist $(ECO_SYNTH) "$${registers[@]}" --liberty $(firstword $(SLOW_LIBS)) \
+	    --kinds flow/spares.tcl --out $@ --work $(ECO_WORK)/cones | tee $(ECO_WORK)/cones.log
+
+eco-metal: $(ECO_GDS)
+
+$(HASHES)/eco_metal.sha: $(HANDOFF_ODB) $(ECO_WORK)/cones.json $(ECO_SETTINGS) flow/eco_metal.tcl \
+                         flow/eco_finish.tcl scripts/eco_route.py scripts/def_splice.py $(PNR_COMMON)
+
+$(ECO_ODB): $(HASHES)/eco_metal.sha
+	@mkdir -p $(ECO_WORK) $(@D)
+	$(call timed,ECO_START_ODB=$(HANDOFF_ODB) ECO_CONES=$(ECO_WORK)/cones.json ECO_SETTINGS=$(ECO_SETTINGS) \
+	    ECO_WORK=$(ECO_WORK) $(OPENROAD) flow/eco_metal.tcl > $(ECO_WORK)/metal.log 2>&1,eco_metal)
+	$(call timed,ECO_WORK=$(ECO_WORK) ECO_LEFS="$(LEFS)" ECO_LAYERS=Metal2-TopMetal1 \
+	    openroad -python -exit scripts/eco_route.py > $(ECO_WORK)/route.log 2>&1,eco_route)
+	python3 scripts/def_splice.py --start $(FINAL_DEF) --patched $(ECO_WORK)/patched.def \
+	    --routed $(ECO_WORK)/routed.def --changed $(ECO_WORK)/changed_nets.txt \
+	    --out $(ECO_WORK)/final.def --report $(ECO_WORK)/splice.rpt
+	$(call timed,ECO_WORK=$(ECO_WORK) ECO_ODB=$@ $(OPENROAD) flow/eco_finish.tcl > $(ECO_WORK)/finish.log 2>&1,eco_finish)
+	cp $(ECO_WORK)/final.def $(ECO_DEF)
+
+$(ECO_GDS): $(ECO_ODB)
+	$(call stream_gds,$(ECO_DEF),$@,$(ECO_WORK)/gds.log)
+
+# The ECO's views, the whole sign-off with the same limits, and the own
+# checks on the ECO's database and views, whatever the command gives
+ECO_VARS := HANDOFF_ODB=$(ECO_ODB) HANDOFF_GDS=$(ECO_GDS) FINAL_DEF=$(ECO_DEF) \
+            VIEWS=$(ECO_DIR)/views CHECKS=$(ECO_DIR)/checks
+
+eco-signoff: $(ECO_GDS)
+	$(MAKE) --no-print-directory views $(ECO_VARS)
+	@status=0; \
+	signoff run signoff/hccc_decoder_eco.toml $(SIGNOFF_ARGS) --out $(ECO_OUT) > $(ECO_OUT).log 2>&1 || status=1; \
+	tail -n 1 $(ECO_OUT).log; \
+	$(MAKE) --no-print-directory signoff-scripts $(ECO_VARS) || status=1; \
+	exit $$status

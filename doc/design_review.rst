@@ -22,7 +22,11 @@ bench. S1 to S5 came from a review of the plan for the 125 MHz grade
 against the requirements, the limits, the specification and the records of
 release 1.0, and P1 to P5 from a review of the plan for release 1.2, the
 power recovery, against the same documents, the records of release 1.1 and
-the command's power rules. Every finding below held for the plan, and the specification carries
+the command's power rules. E1 to E5 came from a review of the plan for
+release 1.3, the spare cells and the metal-only ECO, against the same
+documents, the records of release 1.2 and the command's rules for spares,
+ECOs and the frozen check, and G1 to G3 from the review of release 1.2
+itself. Every finding below held for the plan, and the specification carries
 its fix unless the fix is given as open. The bench runs are named as in the
 testbench's run list.
 
@@ -440,6 +444,87 @@ testbench's run list.
        and fails unless its rows add up to ``power_mw``. The target of
        56.0 mW needs 8.4 mW, and the estimate of the levers came first.
      - ``runs/power_diagnosis.rst``, whose rows add up to 64.382 mW
+
+   * - E1
+     - Counted from the synthesized netlist, the spare mix held no hold delay
+       and few buffers. A core status bit read over AXI4-Lite is a ``clk`` to
+       ``s_axi_aclk`` path that needs about 0.5 ns of data delay at fast, and
+       a new load on a reset-tree leaf at the fanout limit breaks the limit.
+     - High
+     - The mix is counted from release 1.2's routed netlist. Every cluster
+       holds three delay cells, four buffers and a strong buffer, and the
+       rehearsal closes one such path with spare delay cells alone.
+     - The rehearsal's sign-off, hold at fast
+
+   * - E2
+     - Release 1.2 needed 461 antenna diodes, which a metal-only change
+       cannot insert, so long nets to the farthest spares fail the antenna
+       check.
+     - High
+     - Two spare diodes in every cluster, a diode at the far end of every
+       new connection beyond the reach, no cell-inserting repair in the stage,
+       and a spare reach bounded by the antenna ratio as well (300 um, and
+       200 um along one axis).
+     - The rehearsal's antenna check, and the reach measured by the own
+       spare check
+
+   * - E3
+     - ``share_ties`` and ``regroup_ties`` rewire every tie load, and
+       OpenROAD refuses to connect a ``dont_touch`` cell, so placement or the
+       clock-tree stage stops, or the spares end up on the design's ties.
+     - Medium
+     - Every cluster has its own tie cells, both passes skip them, and the
+       spare map is written from the final database.
+     - The placement and clock-tree stages of the trial build, and the own
+       spare check
+
+   * - E4
+     - The ECO router also moves neighbouring nets and clock trunks, and
+       insertion keeps 0.16 ns and the SRAM advance 0.11 ns to their limits,
+       which a rehearsal judged on equivalence, timing and the decks alone
+       would not see.
+     - Medium
+     - Every net outside the change is held as a special net while the
+       changed nets route, the splice fails if any other net differs from
+       the start, and the rehearsal runs the whole sign-off and the own
+       checks.
+     - The rehearsal's record of the nets routed again
+
+   * - E5
+     - The rehearsal needs the release's database, so a base fault that it
+       finds would cost a second release run.
+     - Medium
+     - A trial build at the pinned thread count comes first, its views are
+       kept, and the rehearsal runs on its database. The release run must
+       reproduce the trial byte for byte.
+     - The release record's comparison of the trial's and the release's
+       sums
+
+   * - G1
+     - Insertion is 2.539 ns at slow in release 1.2, 0.16 ns from the limit,
+       with the ungated branch last, and spare flip-flops add sinks to it.
+     - Medium
+     - After the trim, the buffer ahead of the slowest stage on the latest
+       register's path is sized up while that register ends past 2.2 ns and
+       no register arrives before the tree's earliest. The stage table keeps
+       insertion at the clock-tree stage, routed and at sign-off.
+     - The clock-tree stage and the own clock check of the trial build
+
+   * - G2
+     - The drop on VSS rose from 1.26 to 1.63 mV at lower power, and
+       flip-flop power fell 0.33 mW on the same activity, unexplained.
+     - Low
+     - Analysed from the sign-off outputs of releases 1.1 and 1.2 (see the
+       run record of release 1.3).
+     - The run record of release 1.3
+
+   * - G3
+     - ``scripts/clock_tree_image.py`` repeated about 40 lines of
+       ``scripts/floorplan_image.py``.
+     - Low
+     - Both, and the new spare picture, share ``scripts/layout_picture.py``.
+       Their pictures are byte-equal before and after.
+     - The pictures of the trial build
 
 2 Not adopted
 =============

@@ -408,8 +408,33 @@ routing obstruction on every layer over the notch, TopVia2 and TopMetal2
 included, from (1,496.98, 1,066.78) um to the die corner. It kept the
 macro's own router out of the notch and is not carried into the LEF.
 
-9 Not signed off
-================
+9 Metal-only ECOs
+=================
+
+The macro holds 957 spare cells in 27 clusters (specification, section
+10), listed with their cell, place, clock and tie cells in
+``views/hccc_decoder_spares.csv``. A change to the macro after the chip's
+base layers are fixed is made on them with metal and via masks alone, by
+the project's ECO stage on the released database (``make eco-metal`` and
+``make eco-signoff``, with the patch, its changed registers and its
+settings in ``eco/``). The stage inserts, moves and resizes no cell, and
+every net outside the change keeps its wiring, the clock trees included.
+The ECO is signed off like a release, with the same limits, and its frozen
+check holds the base layers, clock trees, pins and outline of the release.
+
+After such an ECO, the top takes the new GDS, netlist, SPEF and Liberty
+models, and checks again the following.
+
+* Timing with the new Liberty models and the abutment of two instances.
+* LVS and DRC of the top with the new GDS, on the metal and via layers.
+* The top's equivalence or simulation against the changed function.
+
+The LEF stays release 1.0's, since the outline, pins, notch and supply
+straps do not change, so the top's floorplan, power grid and routing to
+the macro stand as they are.
+
+10 Not signed off
+=================
 
 The macro is not signed off, because of the one open item below. The
 survivors are analysed in the pending list of the sign-off configuration.

@@ -659,3 +659,180 @@ The grid has Metal1 rails joined by via stacks to TopMetal1 vertical straps,
 which are the block's VDD and VSS pins, and Metal5 horizontal straps over each
 SRAM that join its Metal4 supply pins to the TopMetal1 straps. Nothing is
 drawn on TopMetal2 or in the notch.
+
+10 Spare cells
+==============
+
+The macro carries spare cells so that a fix or a small feature can be made
+after the chip's base layers are fixed, by changing metal and via masks
+alone. The spares add no function. Their inputs are tied, their outputs are
+open, and the spare flip-flops are links of the scan chains.
+
+10.1 Changes served
+-------------------
+
+Each class of change that the spares serve needs the cells in the
+following table.
+
+=====  ================================================  ==============================================
+Class  Change                                            Cells
+=====  ================================================  ==============================================
+a      A constant or a polarity (a reset value, an ID    Tie cells, inverters
+       field, an inverted bit)
+b      A gate added into a cone, or a multiplexer        NAND, NOR, AND-OR-invert, OR-AND-invert,
+       select changed                                    XOR, XNOR and multiplexer gates
+c      A status field or counter of up to 8 bits in      Flip-flops of the domain, an incrementer
+       either domain, read over AXI4-Lite                (XOR and AND), read-data multiplexer bits
+                                                         (AND-OR-invert, NAND), a buffer for the reset
+d      A timing fix                                      Buffers, inverters, strong drivers, hold delay
+=====  ================================================  ==============================================
+
+A metal-only change can neither size a cell nor add one, so every cell that
+the flow's repairs insert is needed among the spares too. The mix is
+therefore counted from release 1.2's routed netlist (38,541 instances), not
+from the synthesized one, which holds no delay cells and few buffers. Of its
+instances, 12.8% are buffers outside the clock trees (4,937), 1.6% are hold
+delay cells (631), 8.1% are inverters (3,109) and 1.2% are antenna diodes
+(461).
+
+Each cluster holds buffers and delay cells at no less than those rates,
+plus a buffer for a new load on a net whose driver is already at Liberty's
+fanout limit of 8, such as a leaf of the planned reset tree. A new
+``clk`` to ``s_axi_aclk`` path needs about 0.5 ns of data delay at the fast
+corner against the AXI clock's source latency. One
+``sg13g2_dlygate4sd3_1`` gives 0.24 to 0.32 ns there, so each cluster
+holds three. A metal-only change cannot add the antenna diodes that the
+flow's repair inserts either, so each cluster holds two.
+
+10.2 Clusters
+-------------
+
+Every cluster holds the cells in the following table, placed in three rows.
+The three clusters between the south bank pairs, next to the register file,
+also hold three flip-flops on ``s_axi_aclk``.
+
+===============  ========================  =====  ==========
+Kind             Cell                      Count  Class
+===============  ========================  =====  ==========
+flop             ``sg13g2_sdfrbpq_1``      3      c
+inverter         ``sg13g2_inv_1``          2      a, b, d
+strong_inverter  ``sg13g2_inv_4``          1      d
+buffer           ``sg13g2_buf_4``          4      c, d
+strong_buffer    ``sg13g2_buf_8``          1      d
+delay            ``sg13g2_dlygate4sd3_1``  3      d
+nand2            ``sg13g2_nand2_1``        2      b, c
+nor2             ``sg13g2_nor2_1``         2      b
+and2             ``sg13g2_and2_1``         1      b, c
+nand3            ``sg13g2_nand3_1``        1      b
+a21oi            ``sg13g2_a21oi_1``        1      b
+o21ai            ``sg13g2_o21ai_1``        1      b
+a22oi            ``sg13g2_a22oi_1``        1      b, c
+xor2             ``sg13g2_xor2_1``         1      b, c
+xnor2            ``sg13g2_xnor2_1``        1      b, c
+mux2             ``sg13g2_mux2_1``         1      b
+diode            ``sg13g2_antennanp``      2      d
+tie_low          ``sg13g2_tielo``          6      a
+tie_high         ``sg13g2_tiehi``          1      a
+axi_flop         ``sg13g2_sdfrbpq_1``      3      c, south clusters only
+===============  ========================  =====  ==========
+
+Every spare is named ``spare_KIND_CLUSTER_INDEX`` (``spare_nand2_07_1``).
+Every input is tied low by a tie cell of its own cluster, eight inputs to a
+tie cell, except the flip-flops' ``RESET_B``, which is tied high. A spare
+flip-flop's ``D`` is tied low, its ``Q`` feeds only the next link of its
+chain, and its clock is the ungated root of its domain's tree, so that a
+change that uses one alters neither the trees nor the order of the chains.
+
+The clusters stand at planned sites. A grid of 7 by 6 sites covers the
+core, and a site whose cluster would meet a macro's halo or the notch moves
+by the least distance within its grid cell that keeps two rows clear of
+them, or is dropped where no such place exists. Of the 42 sites, 27 hold a
+cluster, three of them in the channel between the channel buffers. The
+sites are fixed before global placement, so that the placer works round
+them.
+
+A change wires each spare to the registers and nets that it serves. Two
+bounds limit that distance. For timing, a spare within 300 um adds at most
+about 0.6 ns at the slow corner on a minimum-size driver, which the strong
+buffer takes back on a long net. For antennas, a Metal2 or Metal3 run of
+0.2 um width into a 0.24 um2 gate input without the driver's diffusion
+reaches the kit's cumulative ratio of 200 at about 240 um. Every register
+of each domain therefore has a cluster holding every gate kind and a
+flip-flop of its domain within 300 um, and within 200 um along either axis.
+The own spare check measures both on the final database.
+
+10.3 Cost
+---------
+
+The following table gives the estimates made for the plan, against
+release 1.2.
+
+========================  ===================  ==================================
+Figure                    Release 1.2          With the spares, estimate
+========================  ===================  ==================================
+Spare cells               0                    957 (90 flip-flops)
+Spare area                0                    14,849 um2
+Utilization at start      52.07%               52.55%
+Power on the workload     53.524 mW            about 54.0 mW, 0.5 mW for the
+                                               spare flip-flops' clock pins, their
+                                               leaves and stronger trunk buffers
+Longest scan chain        1,108 flip-flops     1,120, since 81 core spares spread
+                                               over 7 chains
+Insertion delay, slow     2.539 ns             within 2.7 ns, with the late
+                                               branches' trunk buffers sized up
+========================  ===================  ==================================
+
+The measured figures are in the run record of the release.
+
+10.4 Flow
+---------
+
+The spares are kept out of every later step that could use, size, move or
+remove them. They are fixed in place, so that legalization and filler
+insertion work round them. The spare gates, their tie cells and the tie
+nets are ``dont_touch``, so that repair neither uses nor sizes them. The
+spare flip-flops are not, because the tree builder stops on a
+``dont_touch`` sink (ODB-0370) and their chain inputs take hold buffers
+like any other. The ECO stage never sizes a spare. The flow's tie passes
+(``share_ties`` at placement and ``regroup_ties`` at the clock-tree stage)
+skip the spares' ties, since they rewire every tie load.
+
+The spare map (``views/hccc_decoder_spares.csv``) gives each spare's name,
+cell, place, clock domain, tie cells and state. It is written from the
+final database by ``scripts/spare_map.tcl``.
+
+11 Metal-only ECO
+=================
+
+A metal-only ECO follows the specification's rule for changes. The frozen
+design's RTL and scripts stay as they are, and the change is a patch in
+``eco/`` that make applies to a copy of the RTL. The copy is synthesized as
+the design is. The registers whose next state changes, new ones included,
+are listed with the patch, and the fan-in cone of each, up to registers,
+ports, macros and clock gates, is mapped by ABC on the spare gate kinds
+alone and proved equal to the synthesized cone.
+
+The stage then works on the release's final database.
+
+1. A new register takes the free spare flip-flop of its domain nearest to
+   the register that it copies.
+2. Each cone cell takes the free spare of its kind nearest to the middle of
+   its sources and its register, leaves its ties and is wired to the cone.
+3. A changed register's ``D`` moves to its new cone. An old net that is left
+   without loads loses its driver too.
+4. New loads that lie beyond the reach of 300 um from their driver go
+   behind a spare strong buffer (a buffer once none is left), with a spare
+   diode at the farthest of them.
+5. Spare delay cells go ahead of each changed register until hold at fast
+   is 0.05 ns on placement estimates.
+6. Only nets whose pins changed lose their wires. Every other net becomes a
+   special net in a scratch session, whose routers take it as fixed, and
+   the changed nets are routed there. Their routes are spliced into the
+   patched DEF, and the splice fails if any other net or any cell differs
+   from the start or a clock net is among the changed ones.
+
+No cell is inserted, so the base's antenna repair is not part of the stage.
+The ECO is signed off by the whole sign-off with the same limits, under
+``signoff/hccc_decoder_eco.toml``, whose ``[frozen]`` table holds the
+base layers, clock trees, pins and outline of the start database, and by
+the own checks on the ECO's database and views.

@@ -1,0 +1,412 @@
+# ==============================================================================
+# eco_metal.tcl
+# Metal-only change on the spare cells
+# ==============================================================================
+
+source flow/load.tcl
+source flow/floorplan_settings.tcl
+source flow/common.tcl
+source flow/report.tcl
+package require json
+
+load_stage $::env(ECO_START_ODB)
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+
+set channel [open $::env(ECO_CONES)]
+set cones [json::json2dict [read $channel]]
+close $channel
+source $::env(ECO_SETTINGS)
+
+# The cones, the copies and the rehearsal's choices come from the settings.
+# New loads that lie beyond the plan's reach from their driver go behind a
+# strong buffer, or a buffer once no strong one is left, with a diode at the
+# farthest, since a metal-only change can neither size a driver nor add a
+# diode. Hold on a changed register is closed with spare
+# delay cells up to hold_margin at fast.
+set max_reach   300.0
+set long_net    $max_reach
+set hold_margin 0.05
+
+# ------------------------------------------------------------------------------
+# Start state
+# ------------------------------------------------------------------------------
+
+proc netlist_state {} {
+    set state [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set state [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+    }
+    return $state
+}
+
+set start_nets [netlist_state]
+set start_insts [llength [$block getInsts]]
+
+# ------------------------------------------------------------------------------
+# Free spares
+# ------------------------------------------------------------------------------
+
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_cell {name} {
+    return [[ord::get_db_block] findInst [escaped $name]]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc tie_level {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^spare_tie_(low|high)_} [[$iterm getInst] getName] -> level]} { return $level }
+    }
+    return ""
+}
+
+# A spare is free while each of its tied inputs is still on a tie cell.
+proc spare_free {inst} {
+    if {[is_scan_flop $inst]} { return [expr {[tie_level [[$inst findITerm D] getNet]] ne ""}] }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [tie_level [$iterm getNet]] eq ""} { return 0 }
+    }
+    return 1
+}
+
+set free {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([a-z0-9_]+)_(\d\d)_\d+$} [$inst getName] -> kind cluster]} continue
+    if {[string match tie_* $kind] || ![spare_free $inst]} continue
+    dict lappend free $kind $inst
+}
+puts "Free spares: [join [lmap kind [lsort [dict keys $free]] { format "%s %d" $kind [llength [dict get $free $kind]] }] {, }]"
+
+set used {}
+proc take_spare {kind x y {farthest 0}} {
+    global free used max_reach
+    if {![dict exists $free $kind] || ![llength [dict get $free $kind]]} { error "no free spare of kind $kind left" }
+    set best ""
+    foreach inst [dict get $free $kind] {
+        lassign [centre $inst] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$farthest && $distance > $max_reach} continue
+        if {$best eq "" || ($farthest ? $distance > $best_distance : $distance < $best_distance)} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no free spare of kind $kind within $max_reach um of $x $y" }
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    $best setDoNotTouch 0
+    lappend used [list [$best getName] $kind [format %.0f $best_distance]]
+    return $best
+}
+
+# Inputs of a spare leave their ties, so the spare map shows it in use.
+proc untie {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [tie_level [$iterm getNet]] eq ""} continue
+        [$iterm getNet] setDoNotTouch 0
+        $iterm disconnect
+    }
+}
+
+# The tie net of a spare's cluster for a constant input
+proc cluster_tie_net {inst value} {
+    regexp {_(\d\d)_\d+$} [$inst getName] -> cluster
+    set level [expr {$value ? "high" : "low"}]
+    foreach tie [[ord::get_db_block] getInsts] {
+        if {![string match spare_tie_${level}_${cluster}_* [$tie getName]]} continue
+        foreach iterm [$tie getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            [$iterm getNet] setDoNotTouch 0
+            return [$iterm getNet]
+        }
+    }
+    error "cluster $cluster has no tie_$level cell"
+}
+
+# ------------------------------------------------------------------------------
+# Copies on spare flip-flops
+# ------------------------------------------------------------------------------
+
+set copies {}
+foreach {name original kind} $eco_copies {
+    set source [find_cell $original]
+    if {$source eq "NULL"} { error "no register $original to copy" }
+    lassign [centre $source] x y
+    set spare [take_spare $kind $x $y [expr {$name in $eco_farthest}]]
+    untie $spare
+    dict set copies $name $spare
+    puts "Copy of $original on [$spare getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Cones on spare gates
+# ------------------------------------------------------------------------------
+
+# Net of a cone input in the routed database. An input port's own net feeds
+# only its port buffer, so a new load takes the buffer's output.
+proc boundary_net {source} {
+    set block [ord::get_db_block]
+    if {[dict exists $source register]} {
+        set name [dict get $source register]
+        set inst [expr {[dict exists $::copies $name] ? [dict get $::copies $name] : [find_cell $name]}]
+        if {$inst eq "NULL"} { error "no register $name" }
+        set iterm [$inst findITerm [dict get $source pin]]
+    } elseif {[dict exists $source port]} {
+        set net [[$block findBTerm [dict get $source port]] getNet]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+            return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+        }
+        return $net
+    } elseif {[dict exists $source macro]} {
+        set iterm [[find_cell [dict get $source macro]] findITerm [dict get $source pin]]
+    } elseif {[dict exists $source gate]} {
+        set iterm [[find_cell [dict get $source gate]] findITerm [dict get $source pin]]
+    } else {
+        return ""
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "eco_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc net_centre {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend xs [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [list [expr {[tcl::mathfunc::min {*}$xs] / 2 + [tcl::mathfunc::max {*}$xs] / 2}] \
+                 [expr {[tcl::mathfunc::min {*}$ys] / 2 + [tcl::mathfunc::max {*}$ys] / 2}]]
+}
+
+set rebuilt {}
+foreach register [dict get $cones registers] {
+    set name   [dict get $register name]
+    set target [expr {[dict exists $copies $name] ? [dict get $copies $name] : [find_cell $name]}]
+    if {$target eq "NULL"} { error "no register $name in the database" }
+    lassign [centre $target] target_x target_y
+
+    # Boundary nets
+    set nets {}
+    dict for {key source} [dict get $register inputs] {
+        if {[dict exists $source constant]} {
+            dict set nets $key [list constant [dict get $source constant]]
+        } else {
+            dict set nets $key [list net [boundary_net $source]]
+        }
+    }
+
+    # Cells in input order, each on the free spare of its kind nearest to
+    # the middle of its sources and the register
+    set pending [dict get $register cells]
+    while {[llength $pending]} {
+        set waiting {}
+        foreach cell $pending {
+            set master [[ord::get_db] findMaster [dict get $cell master]]
+            set ready 1
+            set xs [list $target_x]
+            set ys [list $target_y]
+            dict for {pin key} [dict get $cell pins] {
+                if {[[$master findMTerm $pin] getIoType] ne "INPUT"} continue
+                if {![dict exists $nets $key]} {
+                    set ready 0
+                    break
+                }
+                lassign [dict get $nets $key] type value
+                if {$type eq "net"} {
+                    lassign [net_centre $value] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {!$ready} {
+                lappend waiting $cell
+                continue
+            }
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            set spare [take_spare [dict get $cell kind] $x $y]
+            untie $spare
+            dict for {pin key} [dict get $cell pins] {
+                set iterm [$spare findITerm $pin]
+                if {[[$master findMTerm $pin] getIoType] eq "INPUT"} {
+                    lassign [dict get $nets $key] type value
+                    $iterm connect [expr {$type eq "net" ? $value : [cluster_tie_net $spare $value]}]
+                } else {
+                    set net [odb::dbNet_create [ord::get_db_block] "[$spare getName]_$pin"]
+                    $iterm connect $net
+                    dict set nets $key [list net $net]
+                }
+            }
+        }
+        if {[llength $waiting] == [llength $pending]} { error "cone of $name has cells without a source" }
+        set pending $waiting
+    }
+
+    # The register takes the new cone. An old D net without loads loses its
+    # driver too, so that no net is left driven and unread.
+    lassign [dict get $nets [dict get $register d_net]] type d_net
+    if {$type ne "net"} { error "cone of $name ends on a constant" }
+    set d [$target findITerm D]
+    set old [$d getNet]
+    $d disconnect
+    $d connect $d_net
+    if {$old ne "NULL" && ![llength [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
+        foreach iterm [$old getITerms] { $iterm disconnect }
+        odb::dbNet_destroy $old
+    }
+    dict set rebuilt $name $target
+    puts "Cone of $name: [llength [dict get $register cells]] spare gates into [$target getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Long nets
+# ------------------------------------------------------------------------------
+
+# Loads that the change added to a net, and the span from its driver to
+# the farthest of them in um
+proc new_loads {net} {
+    set before [expr {[dict exists $::start_nets [$net getName]] ? [dict get $::start_nets [$net getName]] : {}}]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal] && [$iterm getId] ni $before} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![llength $loads]} { return {0 {} {} {}} }
+    lassign [centre [$driver getInst]] dx dy
+    set span 0
+    foreach iterm $loads {
+        lassign [centre [$iterm getInst]] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > $span} {
+            set span $distance
+            set far $iterm
+        }
+    }
+    return [list $span $far $driver $loads]
+}
+
+proc changed_nets {} {
+    set nets {}
+    set now [netlist_state]
+    dict for {name ids} $now {
+        if {![dict exists $::start_nets $name] || [dict get $::start_nets $name] ne $ids} { lappend nets $name }
+    }
+    return $nets
+}
+
+set strengthened {}
+foreach name [changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [tie_level $net] ne ""} continue
+    lassign [new_loads $net] span far driver loads
+    if {$span <= $long_net} continue
+    puts [format "Long net %s: %d new loads up to %.0f um away" $name [llength $loads] $span]
+    lassign [centre [$driver getInst]] x y
+    set kind [expr {[llength [dict get $free strong_buffer]] ? "strong_buffer" : "buffer"}]
+    set buffer [take_spare $kind $x $y]
+    untie $buffer
+    set driven [odb::dbNet_create $block "[$buffer getName]_X"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+    lassign [centre [$far getInst]] x y
+    set diode [take_spare diode $x $y]
+    untie $diode
+    [$diode findITerm A] connect $driven
+    lappend strengthened [format "%s (%.0f um): %s, %s" $name $span [$buffer getName] [$diode getName]]
+}
+puts "Long nets: [llength $strengthened]\n[join $strengthened \n]"
+
+# ------------------------------------------------------------------------------
+# Hold on the changed registers
+# ------------------------------------------------------------------------------
+
+# Placement estimates of every net are enough to size the delay here, since
+# the new paths are short and the margin is checked on the routed result.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+proc hold_slack {inst} {
+    return [get_property [get_pins [$inst getName]/D] slack_min]
+}
+
+set delayed {}
+dict for {name target} $rebuilt {
+    set count 0
+    while {[set slack [hold_slack $target]] < $hold_margin && $count < 4} {
+        lassign [centre $target] x y
+        set delay [take_spare delay $x $y]
+        untie $delay
+        set d [$target findITerm D]
+        set net [$d getNet]
+        set delayed_net [odb::dbNet_create $block "[$delay getName]_X"]
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $delayed_net
+        $d disconnect
+        $d connect $delayed_net
+        estimate_parasitics -placement
+        incr count
+    }
+    lappend delayed [format "%-44s hold %.3f ns at fast after %d delay cells" $name $slack $count]
+}
+puts "Hold\n[join $delayed \n]"
+
+# ------------------------------------------------------------------------------
+# Changed nets and the patched database
+# ------------------------------------------------------------------------------
+
+# Nets whose pins changed lose their wires and are the only ones routed.
+set changed [changed_nets]
+foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+if {[llength [$block getInsts]] != $start_insts} { error "the change added or removed cells" }
+
+set work $::env(ECO_WORK)
+set channel [open $work/changed_nets.txt w]
+puts $channel [join [lsort $changed] \n]
+close $channel
+
+set channel [open $work/changed_registers.txt w]
+puts $channel [join [lmap target [dict values $rebuilt] { $target getName }] \n]
+close $channel
+
+set channel [open $work/spares_used.txt w]
+foreach entry [lsort -index 0 $used] {
+    puts $channel [format "%-28s %-16s %5s um" {*}$entry]
+}
+close $channel
+
+write_db  $work/patched.odb
+write_def $work/patched.def
+puts "ECO: [llength $used] spares used, [llength $changed] nets to route"
