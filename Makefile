@@ -136,7 +136,7 @@ PNR_COMMON   := $(STAGE_COMMON) flow/report.tcl flow/spares.tcl
 .PHONY: cts global-route route eco final gds
 cts: $(CTS_ODB)
 
-$(HASHES)/cts.sha: $(PLACED_ODB) flow/cts.tcl $(PNR_COMMON)
+$(HASHES)/cts.sha: $(PLACED_ODB) flow/cts.tcl flow/late_branches.tcl $(PNR_COMMON)
 
 $(CTS_ODB): $(HASHES)/cts.sha
 	@mkdir -p $(REPORTS) $(@D)
@@ -178,7 +178,7 @@ $(ROUTED_ODB): $(HASHES)/detail_route.sha
 # typical corner too, where the SRAMs' input slew limits are tightest.
 eco: $(ECO_ODB)
 
-$(HASHES)/eco.sha: $(ROUTED_ODB) flow/eco.tcl $(PNR_COMMON)
+$(HASHES)/eco.sha: $(ROUTED_ODB) flow/eco.tcl flow/late_branches.tcl $(PNR_COMMON)
 
 # The stage runs twice. The first round's hold buffers are sized before
 # their nets are routed, and once routed some of those paths miss again, so
@@ -226,13 +226,13 @@ define stream_gds
 	    --output $(dir $(2))hccc_decoder.lyt --lef-files $(LEFS) --reference-dir $(dir $(realpath $(1))) \
 	    --map-files $(PLATFORM_DIR)/sg13g2.map
 	$(call timed,GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=hccc_decoder \
-	    -rd in_def=$(realpath $(1)) -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$(2).stream \
+	    -rd in_def=$(realpath $(1)) -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$(basename $(2))_stream.gds \
 	    -rd tech_file=$(dir $(2))hccc_decoder.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(3) 2>&1,gds)
 	@if grep -q -E 'Macro not found in LEF file|Invalid via name' $(3); then \
 	    echo "KLayout did not find the LEFs, see $(3)"; exit 1; fi
-	python3 scripts/gds_stamp.py $(2).stream $(2)
-	rm $(2).stream
+	python3 scripts/gds_stamp.py $(basename $(2))_stream.gds $(2)
+	rm $(basename $(2))_stream.gds
 endef
 
 gds: $(FINAL_GDS)
@@ -435,75 +435,75 @@ signoff-scripts:
 # routed with every other wire held, so that only metal and via masks
 # change. The ECO has a sign-off configuration of its own and runs the own
 # checks on its database. The rehearsal's patch leaves the function equal.
-ECO_PATCH     ?= eco/trial.patch
-ECO_REGISTERS ?= eco/trial.registers
-ECO_SETTINGS  ?= eco/trial.tcl
-ECO_DIR       := build/eco_metal
-ECO_WORK      := $(ECO_DIR)/work
-ECO_SYNTH     := $(ECO_DIR)/hccc_decoder.synth.v
-ECO_ODB       := $(ECO_DIR)/final/hccc_decoder.odb
-ECO_DEF       := $(ECO_DIR)/final/hccc_decoder.def
-ECO_GDS       := $(ECO_DIR)/final/hccc_decoder.gds
-ECO_RTL       := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
-ECO_OUT       ?= build/signoff-eco
+METAL_PATCH     ?= eco/trial.patch
+METAL_REGISTERS ?= eco/trial.registers
+METAL_SETTINGS  ?= eco/trial.tcl
+METAL_DIR       := build/eco_metal
+METAL_WORK      := $(METAL_DIR)/work
+METAL_SYNTH     := $(METAL_DIR)/hccc_decoder.synth.v
+METAL_ODB       := $(METAL_DIR)/final/hccc_decoder.odb
+METAL_DEF       := $(METAL_DIR)/final/hccc_decoder.def
+METAL_GDS       := $(METAL_DIR)/final/hccc_decoder.gds
+METAL_RTL       := $(patsubst rtl/%,$(METAL_DIR)/rtl/%,$(RTL))
+METAL_OUT       ?= build/signoff-eco
 
 .PHONY: eco-synth eco-metal eco-signoff
 
-eco-synth: $(ECO_SYNTH)
+eco-synth: $(METAL_SYNTH)
 
-$(HASHES)/eco_synth.sha: $(RTL) $(ECO_PATCH) flow/config.mk flow/synth.tcl $(SDC) $(SLOW_LIBS)
+$(HASHES)/eco_synth.sha: $(RTL) $(METAL_PATCH) flow/config.mk flow/synth.tcl $(SDC) $(SLOW_LIBS)
 
-$(ECO_SYNTH): $(HASHES)/eco_synth.sha
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/orfs
-	mkdir -p $(ECO_DIR)
-	cp -r rtl $(ECO_DIR)/rtl
-	patch -p1 -d $(ECO_DIR) < $(ECO_PATCH)
+$(METAL_SYNTH): $(HASHES)/eco_synth.sha
+	rm -rf $(METAL_DIR)/rtl $(METAL_DIR)/orfs
+	mkdir -p $(METAL_DIR)
+	cp -r rtl $(METAL_DIR)/rtl
+	patch -p1 -d $(METAL_DIR) < $(METAL_PATCH)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	    WORK_HOME=$(ECO_DIR)/orfs NUM_CORES=$(THREADS) VERILOG_FILES="$(ECO_RTL)" synth \
-	    > $(ECO_DIR)/synth.log 2>&1
-	cp $(ECO_DIR)/orfs/results/ihp-sg13g2/hccc_decoder/base/1_2_yosys.v $@
+	    WORK_HOME=$(METAL_DIR)/orfs NUM_CORES=$(THREADS) VERILOG_FILES="$(METAL_RTL)" synth \
+	    > $(METAL_DIR)/synth.log 2>&1
+	cp $(METAL_DIR)/orfs/results/ihp-sg13g2/hccc_decoder/base/1_2_yosys.v $@
 
-# Cones of the changed registers, one NAME=KINDS a line in ECO_REGISTERS
-$(HASHES)/eco_cones.sha: $(ECO_SYNTH) $(ECO_REGISTERS) scripts/eco_cones.py flow/spares.tcl
+# Cones of the changed registers, one NAME=KINDS a line in METAL_REGISTERS
+$(HASHES)/eco_cones.sha: $(METAL_SYNTH) $(METAL_REGISTERS) scripts/eco_cones.py flow/spares.tcl
 
-$(ECO_WORK)/cones.json: $(HASHES)/eco_cones.sha
-	@mkdir -p $(ECO_WORK)
+$(METAL_WORK)/cones.json: $(HASHES)/eco_cones.sha
+	@mkdir -p $(METAL_WORK)
 	registers=(); \
 	while read -r line; do \
 	    [[ -z "$$line" || "$$line" == \#* ]] || registers+=(--register "$$line"); \
-	done < $(ECO_REGISTERS); \
-	python3 scripts/eco_cones.py --netlist $(ECO_SYNTH) "$${registers[@]}" --liberty $(firstword $(SLOW_LIBS)) \
-	    --kinds flow/spares.tcl --out $@ --work $(ECO_WORK)/cones | tee $(ECO_WORK)/cones.log
+	done < $(METAL_REGISTERS); \
+	python3 scripts/eco_cones.py --netlist $(METAL_SYNTH) "$${registers[@]}" --liberty $(firstword $(SLOW_LIBS)) \
+	    --kinds flow/spares.tcl --out $@ --work $(METAL_WORK)/cones | tee $(METAL_WORK)/cones.log
 
-eco-metal: $(ECO_GDS)
+eco-metal: $(METAL_GDS)
 
-$(HASHES)/eco_metal.sha: $(HANDOFF_ODB) $(ECO_WORK)/cones.json $(ECO_SETTINGS) flow/eco_metal.tcl \
+$(HASHES)/eco_metal.sha: $(HANDOFF_ODB) $(METAL_WORK)/cones.json $(METAL_SETTINGS) flow/eco_metal.tcl \
                          flow/eco_finish.tcl scripts/eco_route.py scripts/def_splice.py $(PNR_COMMON)
 
-$(ECO_ODB): $(HASHES)/eco_metal.sha
-	@mkdir -p $(ECO_WORK) $(@D)
-	$(call timed,ECO_START_ODB=$(HANDOFF_ODB) ECO_CONES=$(ECO_WORK)/cones.json ECO_SETTINGS=$(ECO_SETTINGS) \
-	    ECO_WORK=$(ECO_WORK) $(OPENROAD) flow/eco_metal.tcl > $(ECO_WORK)/metal.log 2>&1,eco_metal)
-	$(call timed,ECO_WORK=$(ECO_WORK) ECO_LEFS="$(LEFS)" ECO_LAYERS=Metal2-TopMetal1 \
-	    openroad -python -exit scripts/eco_route.py > $(ECO_WORK)/route.log 2>&1,eco_route)
-	python3 scripts/def_splice.py --start $(FINAL_DEF) --patched $(ECO_WORK)/patched.def \
-	    --routed $(ECO_WORK)/routed.def --changed $(ECO_WORK)/changed_nets.txt \
-	    --out $(ECO_WORK)/final.def --report $(ECO_WORK)/splice.rpt
-	$(call timed,ECO_WORK=$(ECO_WORK) ECO_ODB=$@ $(OPENROAD) flow/eco_finish.tcl > $(ECO_WORK)/finish.log 2>&1,eco_finish)
-	cp $(ECO_WORK)/final.def $(ECO_DEF)
+$(METAL_ODB): $(HASHES)/eco_metal.sha
+	@mkdir -p $(METAL_WORK) $(@D)
+	$(call timed,ECO_START_ODB=$(HANDOFF_ODB) ECO_CONES=$(METAL_WORK)/cones.json ECO_SETTINGS=$(METAL_SETTINGS) \
+	    ECO_WORK=$(METAL_WORK) $(OPENROAD) flow/eco_metal.tcl > $(METAL_WORK)/metal.log 2>&1,eco_metal)
+	$(call timed,ECO_WORK=$(METAL_WORK) ECO_LEFS="$(LEFS)" ECO_LAYERS=Metal2-TopMetal1 \
+	    openroad -python -exit scripts/eco_route.py > $(METAL_WORK)/route.log 2>&1,eco_route)
+	python3 scripts/def_splice.py --start $(FINAL_DEF) --patched $(METAL_WORK)/patched.def \
+	    --routed $(METAL_WORK)/routed.def --changed $(METAL_WORK)/changed_nets.txt \
+	    --out $(METAL_WORK)/final.def --report $(METAL_WORK)/splice.rpt
+	$(call timed,ECO_WORK=$(METAL_WORK) ECO_ODB=$@ $(OPENROAD) flow/eco_finish.tcl > $(METAL_WORK)/finish.log 2>&1,eco_finish)
+	cp $(METAL_WORK)/final.def $(METAL_DEF)
 
-$(ECO_GDS): $(ECO_ODB)
-	$(call stream_gds,$(ECO_DEF),$@,$(ECO_WORK)/gds.log)
+$(METAL_GDS): $(METAL_ODB)
+	$(call stream_gds,$(METAL_DEF),$@,$(METAL_WORK)/gds.log)
 
 # The ECO's views, the whole sign-off with the same limits, and the own
 # checks on the ECO's database and views, whatever the command gives
-ECO_VARS := HANDOFF_ODB=$(ECO_ODB) HANDOFF_GDS=$(ECO_GDS) FINAL_DEF=$(ECO_DEF) \
-            VIEWS=$(ECO_DIR)/views CHECKS=$(ECO_DIR)/checks
+METAL_VARS := HANDOFF_ODB=$(METAL_ODB) HANDOFF_GDS=$(METAL_GDS) FINAL_DEF=$(METAL_DEF) \
+            VIEWS=$(METAL_DIR)/views CHECKS=$(METAL_DIR)/checks
 
-eco-signoff: $(ECO_GDS)
-	$(MAKE) --no-print-directory views $(ECO_VARS)
+eco-signoff: $(METAL_GDS)
+	$(MAKE) --no-print-directory views $(METAL_VARS)
 	@status=0; \
-	signoff run signoff/hccc_decoder_eco.toml $(SIGNOFF_ARGS) --out $(ECO_OUT) > $(ECO_OUT).log 2>&1 || status=1; \
-	tail -n 1 $(ECO_OUT).log; \
-	$(MAKE) --no-print-directory signoff-scripts $(ECO_VARS) || status=1; \
+	signoff run signoff/hccc_decoder_eco.toml $(SIGNOFF_ARGS) --out $(METAL_OUT) > $(METAL_OUT).log 2>&1 || status=1; \
+	tail -n 1 $(METAL_OUT).log; \
+	$(MAKE) --no-print-directory signoff-scripts $(METAL_VARS) || status=1; \
 	exit $$status

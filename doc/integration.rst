@@ -341,8 +341,15 @@ macro and the top together. The specification gives the macro no share of
 its own, so the share left to the top, from its supply to the macro's
 straps and through TopMetal2 and TopVia2, is 34.7 mV on VDD and 34.3 mV on
 VSS for each instance at that power. Release 1.1 gave 1.32 mV on VDD and
-1.26 mV on VSS at 64.4 mW. Why release 1.2's drop on VSS is higher at less
-power was not analysed.
+1.26 mV on VSS at 64.4 mW. Release 1.2's drop on VSS is higher at less
+power because of where three trunk buffers of the clock tree sit. The worst
+point lies in both releases at about (1,300, 669) um, where the Metal1 rails
+stop 40 um short of channel buffer C1, so that the current of the last 71 um
+of the VSS rail leaves through one via stack at x = 1,233.28 um. Release 1.2
+placed three trunk buffers on that rail segment (145 uW, against 105 uW in
+release 1.1), and the stack's current rose from 64.7 to 81.4 uA. Moved back
+to release 1.1's row in the solver alone, one of them took the drop to
+1.30 mV.
 
 7 Scan
 ======

@@ -8,6 +8,7 @@ source flow/floorplan_settings.tcl
 source flow/common.tcl
 source flow/report.tcl
 source flow/spares.tcl
+source flow/late_branches.tcl
 
 load_stage $::env(PLACED_ODB)
 set block [ord::get_db_block]
@@ -133,18 +134,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
-proc clock_driver_iterm {net} {
-    foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} { return $candidate }
-    }
-    return ""
-}
-
-proc clock_driver {iterm} {
-    set driver [clock_driver_iterm [$iterm getNet]]
-    return [expr {$driver eq "" ? "" : [$driver getInst]}]
-}
-
 # ------------------------------------------------------------------------------
 # Fanout limit
 # ------------------------------------------------------------------------------
@@ -224,23 +213,6 @@ proc clock_sinks {inst} {
     return $sinks
 }
 
-# Register arrivals at slow by pin name, with the latest register's pin
-proc register_arrivals {} {
-    lassign [::clock_arrival::measure clk] name pins means
-    set arrivals {}
-    set latest 0.0
-    dict for {pin corners} $pins {
-        set iterm   [sta::sta_to_db_pin $pin]
-        set arrival [expr {1e9 * [dict get $corners slow]}]
-        dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $arrival
-        if {$arrival > $latest} {
-            set latest $arrival
-            set latest_iterm $iterm
-        }
-    }
-    return [list $arrivals $latest $latest_iterm]
-}
-
 proc trim_round {target step} {
     set block [ord::get_db_block]
     lassign [register_arrivals] arrivals latest latest_iterm
@@ -285,53 +257,8 @@ puts [clock_latencies]
 # cannot reach a late leaf whose lateness comes from a slow trunk stage. In
 # the first build with spare flip-flops, a trunk net behind an sg13g2_buf_8
 # spanned 350 um and took 0.28 ns to its leaf, 0.2 ns past the target.
-# While the latest register ends past the target, the buffer ahead of the
-# slowest stage on its path is sized up one step. A size that brings any
-# register ahead of the tree's earliest arrival is taken back.
-set larger_buffer {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set sizing_limit  40
-
-proc output_arrival {inst} {
-    set pin [get_pins [$inst getName]/[expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]]
-    return [pin_clock_arrival $pin clk slow]
-}
-
-proc sizing_candidate {target tried} {
-    lassign [register_arrivals] arrivals latest latest_iterm
-    if {$latest <= $target} { return "" }
-    set best ""
-    set best_delay 0.0
-    set iterm $latest_iterm
-    while {[set driver [clock_driver $iterm]] ne ""} {
-        set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
-        if {$input eq "NULL" || [set upstream [clock_driver $input]] eq ""} break
-        set delay [expr {[output_arrival $driver] - [output_arrival $upstream]}]
-        set master [[$upstream getMaster] getName]
-        if {[dict exists $::larger_buffer $master] && $upstream ni $tried && $delay > $best_delay} {
-            set best $upstream
-            set best_delay $delay
-        }
-        set iterm $input
-    }
-    return $best
-}
-
-set earliest [tcl::mathfunc::min {*}[dict values [lindex [register_arrivals] 0]]]
-set sized {}
-set tried {}
-while {[llength $tried] < $sizing_limit && [set candidate [sizing_candidate $trim_target $tried]] ne ""} {
-    lappend tried $candidate
-    set master [[$candidate getMaster] getName]
-    $candidate swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
-    estimate_parasitics -placement
-    if {[tcl::mathfunc::min {*}[dict values [lindex [register_arrivals] 0]]] < $earliest} {
-        $candidate swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
-    } else {
-        lappend sized "[$candidate getName] ([dict get $larger_buffer $master])"
-    }
-}
-puts "Trees after sizing up [llength $sized] of [llength $tried] trunk buffers tried: $sized"
+set sized [size_late_branches $trim_target {estimate_parasitics -placement}]
+puts "Trees after sizing up [llength $sized] buffers: $sized"
 puts [clock_latencies]
 
 # ------------------------------------------------------------------------------

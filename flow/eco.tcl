@@ -8,6 +8,7 @@ source flow/floorplan_settings.tcl
 source flow/common.tcl
 source flow/report.tcl
 source flow/spares.tcl
+source flow/late_branches.tcl
 
 load_stage $::env(ROUTED_ODB)
 set block [ord::get_db_block]
@@ -62,6 +63,22 @@ proc netlist_state {} {
 
 set start [netlist_state]
 global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Late clock branches
+# ------------------------------------------------------------------------------
+
+# Routed clock wires added up to 0.39 ns to the clock-tree stage's latest
+# arrival in the first build with spares (0.23 ns in release 1.2), where a
+# leaf drives a long wire. While the latest register arrives later than
+# late_branch at slow on the extracted wires, the buffer ahead of the
+# slowest stage on its path is sized up one step, as at the clock-tree
+# stage. The resized buffers are placed and their nets routed again with the
+# rest of the ECO. This comes ahead of the SRAM branches, which follow the
+# registers' mean arrival.
+set late_branch 2.55
+set sized [size_late_branches $late_branch {}]
+puts "Late clock branches: [llength $sized] buffers sized up $sized"
 
 # ------------------------------------------------------------------------------
 # SRAM clock branches

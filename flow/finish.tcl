@@ -12,6 +12,19 @@ load_stage $::env(ECO_ODB)
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# Sizing by repair, which restore_spares takes back, leaves a spare flip-flop
+# PLACED in its planned site. Every spare is fixed again, so that later
+# edits of the database keep them in place.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Filler cells
 # ------------------------------------------------------------------------------
 

@@ -86,7 +86,7 @@ verdict [expr {![dict size $cluster_counts]}] "every cluster holds the planned c
 # Gates have every input on a tie cell of their own cluster and no output
 # connected. Flip-flops have D and RESET_B on their cluster's ties, a clock,
 # the scan enable, and a Q that feeds only scan data inputs, directly or
-# through hold cells. Ties feed only their cluster.
+# through hold cells, and antenna diodes. Ties feed only their cluster.
 proc cluster_tie {iterm cluster} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return "" }
@@ -111,7 +111,7 @@ proc chain_only {net} {
             if {![$iterm isInputSignal]} continue
             set pin [[$iterm getMTerm] getName]
             set load [$iterm getInst]
-            if {$pin eq "SCD"} continue
+            if {$pin eq "SCD" || [[$load getMaster] getName] eq "sg13g2_antennanp"} continue
             if {[$load findITerm X] eq "NULL" || [[$load findITerm X] getNet] eq "NULL"} { return 0 }
             lappend queue [[$load findITerm X] getNet]
         }

@@ -88,9 +88,11 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make cts`, `make global-route` | Clock trees, then global routing, which stops on overflow or on setup below the gate for detailed routing |
 | `make route`, `make eco`, `make final`, `make gds` | Detailed routing, the ECO stage in two rounds, fill and the GDS |
 | `make views` | LEF, Liberty, netlist, SPEF and an SDC for each mode from the final database |
-| `make picture` | The floorplan and clock-tree pictures of the final database, without routing |
-| `make signoff-scripts` | The project's own checks (scan shift, four-state reset, clock, pass-through, Liberty, abutment, layout, utilization) |
+| `make picture` | The floorplan, clock-tree and spare-cell pictures of the final database, without routing |
+| `make signoff-scripts` | The project's own checks (scan shift, four-state reset, clock, pass-through, Liberty, abutment, layout, utilization, spare cells) |
 | `make signoff` | Everything from a clean checkout, then the sign-off command and the own checks |
+| `make eco-metal` | The metal-only ECO of `eco/` on the final database, in `build/eco_metal/` |
+| `make eco-signoff` | The ECO's views, its sign-off (`signoff/hccc_decoder_eco.toml`, in `build/signoff-eco/`) and the own checks on its database |
 | `make signoff-120` | The 120 MHz grade on the same layout: slack, clocks, electrical rules, and power and IR drop on the workload at 8.333 ns, in `build/signoff-120/` |
 | `python3 model/gen_cases.py` | Bench cases in `tests/cases/` from the model |
 | `python3 model/check_bounds.py` | Metric bounds of the three SISOs |
