@@ -731,7 +731,7 @@ xor2             ``sg13g2_xor2_1``         1      b, c
 xnor2            ``sg13g2_xnor2_1``        1      b, c
 mux2             ``sg13g2_mux2_1``         1      b
 diode            ``sg13g2_antennanp``      2      d
-tie_low          ``sg13g2_tielo``          6      a
+tie_low          ``sg13g2_tielo``          6      a, 7 in the south clusters
 tie_high         ``sg13g2_tiehi``          1      a
 axi_flop         ``sg13g2_sdfrbpq_1``      3      c, south clusters only
 ===============  ========================  =====  ==========

@@ -107,8 +107,26 @@ proc take_spare {kind x y {farthest 0}} {
     return $best
 }
 
+# The base keeps Metal2 clear over every spare gate's output, and a spare in
+# use loses that obstruction.
+proc free_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [$iterm getBBox]
+        foreach obstruction [[ord::get_db_block] getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] ne "Metal2"} continue
+            if {[$box xMin] <= [$pin xMin] && [$box yMin] <= [$pin yMin] && [$box xMax] >= [$pin xMax] && [$box yMax] >= [$pin yMax]
+                    && [$box xMax] - [$box xMin] < 5000} {
+                odb::dbObstruction_destroy $obstruction
+            }
+        }
+    }
+}
+
 # Inputs of a spare leave their ties, so the spare map shows it in use.
 proc untie {inst} {
+    free_output $inst
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [tie_level [$iterm getNet]] eq ""} continue
         [$iterm getNet] setDoNotTouch 0

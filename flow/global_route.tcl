@@ -22,6 +22,31 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # ------------------------------------------------------------------------------
+# Spare outputs
+# ------------------------------------------------------------------------------
+
+# A spare gate's output stays open until an ECO uses it, so the router would
+# run other nets' Metal2 over it, which a metal-only change cannot move. The
+# rehearsal on the first trial left 21 violations at such outputs. Metal2 is
+# kept clear over each output pin, and the ECO removes the obstruction of
+# each output that it uses.
+set spare_keep_out 0.2
+set spare_layer    [[ord::get_db_tech] findLayer Metal2]
+set kept 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match spare_tie_* [$inst getName]] || [is_scan_flop $inst]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        lassign [to_dbu $spare_keep_out] margin
+        odb::dbObstruction_create $block $spare_layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+        incr kept
+    }
+}
+puts "Metal2 kept clear over $kept spare outputs"
+
+# ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 

@@ -48,6 +48,9 @@ tree-h        aa63373  Clock tree      +0.042    0.000     -0.262     -         
 tree-i        7d29686  Clock tree      +0.046    0.000     +0.044     -         -      not taken
 power-trial   005a59e  ECO, views      +0.315    0.000     +0.050     0         0      830,658
 release-1.2   54120da  Sign-off        +0.315    0.000     +0.050     0         0      830,658
+spare-a       f925ef6  Global route    -         -         -          -         -      not taken
+spare-trial-1 21e7fe9  Sign-off        +0.123    0.000     +0.050     0         0      852,245
+rehearsal-1   21e7fe9  ECO routing     -         -         -          -         21     not taken
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
@@ -110,3 +113,14 @@ is written by ``signoff run ... --record`` and is not edited by hand.
   (``release_1_2.rst``). Its layout equals run release-1.2's.
 * release-1.2: one uninterrupted ``make signoff`` in a fresh clone at 8.0 ns
   (``release_1_2.rst``). ``signoff.csv`` is its ``--record``.
+* spare-a: the first build with spare cells, which stopped in global
+  routing where setup repair had sized three fixed spare flip-flops over
+  their neighbours (``release_1_3.rst``).
+* spare-trial-1: release 1.3's flow from synthesis to sign-off in the
+  working checkout, with the spares restored after each repair and the late
+  clock branches sized (``release_1_3.rst``). Sign-off failed only the
+  rebuilt views and the record, which still held release 1.2's.
+* rehearsal-1: the metal-only ECO of the trial patch on spare-trial-1's
+  database, whose routing stalled at 21 violations at spare outputs under
+  held nets; the DRC column counts them (``release_1_3.rst``).
+

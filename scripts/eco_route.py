@@ -74,6 +74,7 @@ design.evalTclString(f"set_routing_layers -signal {os.environ['ECO_LAYERS']}")
 design.evalTclString("pin_access")
 design.evalTclString("global_route -allow_congestion -verbose")
 design.evalTclString(
-    f"detailed_route -output_drc {work}/route_drc.rpt -output_maze {work}/maze.log -verbose 1")
+    f"detailed_route -output_drc {work}/route_drc.rpt -output_maze {work}/maze.log -verbose 1 "
+    f"-droute_end_iter {os.environ.get('ECO_ROUTE_ITERATIONS', 20)}")
 design.evalTclString(f"check_antennas -report_file {work}/antennas.log")
 design.evalTclString(f"write_def {work}/routed.def")

@@ -30,6 +30,7 @@ if {$block eq "NULL"} {
 # register names (load_data[3]$_DFF_P_) that look like inserted buffers.
 set buffers  {sg13g2_buf_* sg13g2_inv_*}
 set rules {
+    spare    sg13g2_*           {^spare_}
     sram     RM_IHPSG13_*       .*
     fill     sg13g2_fill_*      .*
     fill     sg13g2_decap_*     .*
@@ -61,6 +62,7 @@ foreach master [concat $buffers sg13g2_dlygate*] {
 lappend rules logic sg13g2_* {^_[0-9]+_$}
 
 set classes {
+    spare    "Spare cells"
     sram     "SRAM macros"
     logic    "Logic from synthesis"
     scan     "Scan flip-flops"
@@ -111,6 +113,8 @@ foreach inst [$block getInsts] {
         dict incr repairs "$kind $cell"
     } elseif {$class eq "reset"} {
         regexp {^(reset_tree|net_tree)_} $name -> kind
+    } elseif {$class eq "spare"} {
+        regexp {^spare_([a-z0-9_]+)_\d\d_\d+$} $name -> kind
     }
     if {$listing ne ""} {
         puts $listing "$name\t$cell\t$class\t$kind"

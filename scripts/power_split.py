@@ -28,6 +28,7 @@ GROUPS = [
     ("trees", "Planned trees of wide nets"),
     ("repair", "Timing and hold repair"),
     ("other", "Tie cells and antenna diodes"),
+    ("spare", "Spare cells"),
 ]
 
 GATED_UNITS = {
@@ -123,6 +124,8 @@ def main():
             detail = REPAIR_KINDS.get(classes[name]["kind"], "slew, capacitance and setup")
         elif kind in ("tie", "antenna", "fill"):
             group, detail = "other", kind
+        elif kind == "spare":
+            group, detail = "spare", "flip-flops" if "flop" in classes[name]["kind"] else "gates, diodes and ties"
         else:
             missing.append(name)
             continue

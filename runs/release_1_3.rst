@@ -1,0 +1,191 @@
+..
+   ==========================================================================
+   release_1_3.rst
+   Trials of release 1.3, the spare cells and the metal-only ECO
+   ==========================================================================
+
+===================================================================
+Runs spare-trial and eco-rehearsal: Release 1.3, in progress
+===================================================================
+
+Release 1.3 is release 1.2's macro with 957 spare cells in 27 clusters and
+a metal-only ECO stage (specification, sections 10 and 11). The RTL, bench,
+footprint and constraints are release 1.2's. This record covers the trial
+builds and the first rehearsal of the ECO. The release run from a fresh
+clone and the rehearsal's whole sign-off have not been run yet.
+
+Run spare-trial-1 is ``make signoff THREADS=8 SIGNOFF_ARGS="-j 8"`` in the
+working checkout at commit 21e7fe9, from synthesis to sign-off, with the own
+checks run on a copy of its final database and views. Run eco-rehearsal-1
+is ``make eco-metal`` with the trial patch of ``eco/`` on that database. Its
+routing did not finish, and run spare-trial-2 rebuilt the base with the fix
+from global routing onwards.
+
+1 Spares as built
+=================
+
+The clusters, their cells and the reach were measured on the final
+database of run spare-trial-1 by ``scripts/spare_map.tcl``.
+
+=====================================  ==================  =====================
+Figure                                 Estimate            Run spare-trial-1
+=====================================  ==================  =====================
+Spare cells                            957                 957 in 27 clusters
+Spare flip-flops, core and AXI         81 and 9            81 and 9
+Spare area                             14,849 um2          14,849 um2
+Utilization at start, without spares   52.07%              52.07%
+Utilization at start, with spares      52.55%              52.55%
+Reach of core registers                300 um, 200 um      294 um, 194 um along
+                                       along one axis      one axis
+Reach of AXI registers                 300 um, 200 um      224 um, 141 um
+Longest scan chain                     1,120               1,119 (release 1.2:
+                                                           1,108)
+Power of the spares                    about 0.5 mW        0.464 mW
+=====================================  ==================  =====================
+
+The spare flip-flops draw 5.2 uW each on their clock pins, and the spare
+gates, with tied inputs, draw nothing that the table shows. The rest of the
+power that the spares cost came from the clock tree, as the next section
+shows.
+
+2 Run spare-trial-1
+===================
+
+The first build (commit f925ef6) stopped in global routing:
+
+::
+
+   [WARNING DPL-0005] Overlap check failed (3).
+    spare_inverter_17_1 (sg13g2_inv_1) overlaps spare_flop_17_1 (sg13g2_sdfrbpq_2)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Setup repair had sized three spare flip-flops up, which are not
+``dont_touch`` so that their chain inputs take hold buffers, and, fixed in
+their clusters, they overlapped their neighbours. Every stage now gives the
+spares their planned cells back after each repair (``restore_spares``),
+and the final stage fixes them again, since the sizing had left three of
+them PLACED.
+
+The spare flip-flops joined the ungated core tree, and the tree builder's
+result changed with them. After the trim, the latest register stood at
+2.305 ns at the clock-tree stage against 2.211 ns in release 1.2, because a
+trunk net behind an ``sg13g2_buf_8`` spanned 350 um to a leaf of 0.28 ns.
+The clock-tree stage now sizes up the buffer ahead of the slowest stage on
+the latest register's path while that register ends past 2.2 ns and no
+register arrives before the earliest, which sized up 21 buffers and gave
+2.185 ns. Routing then added 0.5 ns to that figure (0.23 ns in release
+1.2), where leaves drive long wires, so the flow's ECO stage does the same
+on the extracted wires down to 2.55 ns. It sized 15 buffers and took the
+latest register from 2.774 to 2.528 ns.
+
+The table gives the stages of run spare-trial-1. Setup is at slow and hold
+at fast, in ns, from each stage's own report. Insertion is the latest
+``clk`` register at slow.
+
+==============  =========  =========  ============
+Stage           Setup      Hold       Insertion
+==============  =========  =========  ============
+Clock trees     +0.034     +0.045     2.275
+Global route    +0.457     -0.012     2.656
+Routed          +0.249     -0.160     2.774
+ECO round 1     -0.343     -0.034     2.528
+ECO round 2     +0.123     +0.050     2.529
+Sign-off        +0.123     +0.050     2.529
+==============  =========  =========  ============
+
+Sign-off gave ``SIGNOFF FAIL hccc_decoder (not signed off): 28 passed;
+failed: rebuilt, record; open: mutants``. The rebuilt views fail because
+``views/`` still holds release 1.2's Liberty models and SDC files, and the
+record because the figures moved from release 1.2's. Every other check
+passed, DRC with the full deck in 4,382 s among them, and so did every own
+check. Equivalence, structure, crossings, LVS and the bench on the final
+netlist passed with the spares in place.
+
+=====================================  ===========  ================
+Figure                                 Release 1.2  spare-trial-1
+=====================================  ===========  ================
+Setup at slow, 8.0 ns                  +0.315 ns    +0.123 ns
+Hold at fast                           +0.050 ns    +0.050 ns
+Insertion, clk at slow                 2.539 ns     2.529 ns
+SRAM clock advance at slow             0.912-1.090  0.937-0.973 ns
+Clock slew at typical                  132.6 ps     86.9 ps
+Power on the workload                  53.524 mW    55.180 mW
+IR drop                                0.136%       0.123%
+Placed cells                           38,541       39,897
+Cell area                              830,658 um2  852,245 um2
+Wire length                            4.591 m      4.725 m
+=====================================  ===========  ================
+
+Power rose 1.656 mW, more than the plan's estimate of 0.5 mW. The table
+gives it by kind from ``scripts/power_split.py``, whose rows add up to
+sign-off's figure.
+
+===========================  ===========  =============  ========
+Kind                         Release 1.2  spare-trial-1  Change
+===========================  ===========  =============  ========
+Flip-flops                   29.811       29.973         +0.162
+Clock tree                   11.043       11.836         +0.793
+Spare cells                  0            0.464          +0.464
+Timing and hold repair       1.822        1.990          +0.168
+Logic and planned trees      5.697        5.767          +0.070
+SRAM macros and clock gates  5.150        5.151          +0.001
+Total                        53.524       55.180         +1.656
+===========================  ===========  =============  ========
+
+The clock tree drew 0.8 mW more: 45 more buffers for the 90 new sinks, and
+the 48 ``sg13g2_buf_16`` of the ungated trunk that the late-branch sizing
+left. The goal of at most 56.0 mW held, with 0.82 mW to spare.
+
+3 Run eco-rehearsal-1
+=====================
+
+The trial patch (``eco/trial.patch``) leaves the function equal. It copies
+``status_decoding`` (core) and ``read_index[0]`` (AXI) into new registers
+that take one load each, and samples the core copy into a new AXI register.
+The cones of seven registers were mapped on the spare kinds named in
+``eco/trial.registers``, so that every kind is used, and proved equal to
+the synthesized cones.
+
+The stage wired 151 spares: 60 gates of the cones, three flip-flops (the
+core copy on the farthest spare flip-flop within 300 um), five delay cells,
+43 diodes and 40 buffers on 43 new connections beyond the reach, since the
+cones' sources lie up to 1 mm apart. Hold on the new ``clk`` to
+``s_axi_aclk`` path was closed with one spare delay cell (+0.056 ns at
+fast on placement estimates). 208 nets were to be routed.
+
+With every other net held as a special net, detailed routing stalled at 21
+violations, all on Metal2, from the 5th iteration on, and each late
+iteration took 9 minutes, so the run was stopped at the 49th. A rerun of
+the routing alone, ended after 6 iterations, reported 28 markers on
+Metal2: 25 at the output of a spare in use, and three at the rerouted Q
+nets of ``stage_pi1_f1[1]`` and ``errors[1]`` beside held nets. The report
+names the cause:
+
+::
+
+   violation type: Short
+           srcs: net:net_tree_1_net695 net:spare_and2_02_1_X
+   violation type: Short
+           srcs: net:spare_strong_buffer_07_1_X net:u_siso_inner.u_core.u_history.select\[1\]
+
+A spare gate's output is open in the base, so its router ran other nets'
+Metal2 over the output pins, and with those nets held the ECO cannot reach
+them.
+
+The fix is in the base (E5). Global routing now keeps Metal2 clear over
+each spare gate's output (621 obstructions of the pin plus 0.2 um), and the
+ECO removes the obstruction of each output that it uses. Run spare-trial-2
+repeats the flow from the clock-tree database with it.
+
+4 Determinism
+=============
+
+Three runs of the clock-tree stage on the same placed database gave the
+same database, and one gave another: one flip-flop
+(``u_llr_chain.west_skid_data[22]``) was mirrored (FS against S), and
+global and detailed routing then differed. Run spare-trial-1 came from that
+odd run. Run spare-trial-2 starts from the database that the three agreed
+on. Four runs of ``optimize_mirroring`` alone on that database agreed, so
+the step that differed was not found. The release run will show whether
+the build repeats.
+
