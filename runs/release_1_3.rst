@@ -4,9 +4,9 @@
    Trials of release 1.3, the spare cells and the metal-only ECO
    ==========================================================================
 
-===================================================================
-Runs spare-trial and eco-rehearsal: Release 1.3, in progress
-===================================================================
+===============================================================
+Runs spare-1, spare-2 and rehearsal-1: Release 1.3, in progress
+===============================================================
 
 Release 1.3 is release 1.2's macro with 957 spare cells in 27 clusters and
 a metal-only ECO stage (specification, sections 10 and 11). The RTL, bench,
@@ -14,21 +14,21 @@ footprint and constraints are release 1.2's. This record covers the trial
 builds and the first rehearsal of the ECO. The release run from a fresh
 clone and the rehearsal's whole sign-off have not been run yet.
 
-Run spare-trial-1 is ``make signoff THREADS=8 SIGNOFF_ARGS="-j 8"`` in the
+Run spare-1 is ``make signoff THREADS=8 SIGNOFF_ARGS="-j 8"`` in the
 working checkout at commit 21e7fe9, from synthesis to sign-off, with the own
-checks run on a copy of its final database and views. Run eco-rehearsal-1
+checks run on a copy of its final database and views. Run rehearsal-1
 is ``make eco-metal`` with the trial patch of ``eco/`` on that database. Its
-routing did not finish, and run spare-trial-2 rebuilt the base with the fix
+routing did not finish, and run spare-2 rebuilt the base with the fix
 from global routing onwards.
 
 1 Spares as built
 =================
 
 The clusters, their cells and the reach were measured on the final
-database of run spare-trial-1 by ``scripts/spare_map.tcl``.
+database of run spare-1 by ``scripts/spare_map.tcl``.
 
 =====================================  ==================  =====================
-Figure                                 Estimate            Run spare-trial-1
+Figure                                 Estimate            Run spare-1
 =====================================  ==================  =====================
 Spare cells                            957                 957 in 27 clusters
 Spare flip-flops, core and AXI         81 and 9            81 and 9
@@ -48,7 +48,7 @@ gates, with tied inputs, draw nothing that the table shows. The rest of the
 power that the spares cost came from the clock tree, as the next section
 shows.
 
-2 Run spare-trial-1
+2 Run spare-1
 ===================
 
 The first build (commit f925ef6) stopped in global routing:
@@ -78,7 +78,7 @@ register arrives before the earliest, which sized up 21 buffers and gave
 on the extracted wires down to 2.55 ns. It sized 15 buffers and took the
 latest register from 2.774 to 2.528 ns.
 
-The table gives the stages of run spare-trial-1. Setup is at slow and hold
+The table gives the stages of run spare-1. Setup is at slow and hold
 at fast, in ns, from each stage's own report. Insertion is the latest
 ``clk`` register at slow.
 
@@ -102,7 +102,7 @@ check. Equivalence, structure, crossings, LVS and the bench on the final
 netlist passed with the spares in place.
 
 =====================================  ===========  ================
-Figure                                 Release 1.2  spare-trial-1
+Figure                                 Release 1.2  spare-1
 =====================================  ===========  ================
 Setup at slow, 8.0 ns                  +0.315 ns    +0.123 ns
 Hold at fast                           +0.050 ns    +0.050 ns
@@ -121,7 +121,7 @@ gives it by kind from ``scripts/power_split.py``, whose rows add up to
 sign-off's figure.
 
 ===========================  ===========  =============  ========
-Kind                         Release 1.2  spare-trial-1  Change
+Kind                         Release 1.2  spare-1        Change
 ===========================  ===========  =============  ========
 Flip-flops                   29.811       29.973         +0.162
 Clock tree                   11.043       11.836         +0.793
@@ -136,7 +136,7 @@ The clock tree drew 0.8 mW more: 45 more buffers for the 90 new sinks, and
 the 48 ``sg13g2_buf_16`` of the ungated trunk that the late-branch sizing
 left. The goal of at most 56.0 mW held, with 0.82 mW to spare.
 
-3 Run eco-rehearsal-1
+3 Run rehearsal-1
 =====================
 
 The trial patch (``eco/trial.patch``) leaves the function equal. It copies
@@ -174,7 +174,7 @@ them.
 
 The fix is in the base (E5). Global routing now keeps Metal2 clear over
 each spare gate's output (621 obstructions of the pin plus 0.2 um), and the
-ECO removes the obstruction of each output that it uses. Run spare-trial-2
+ECO removes the obstruction of each output that it uses. Run spare-2
 repeats the flow from the clock-tree database with it.
 
 4 Determinism
@@ -183,8 +183,8 @@ repeats the flow from the clock-tree database with it.
 Three runs of the clock-tree stage on the same placed database gave the
 same database, and one gave another: one flip-flop
 (``u_llr_chain.west_skid_data[22]``) was mirrored (FS against S), and
-global and detailed routing then differed. Run spare-trial-1 came from that
-odd run. Run spare-trial-2 starts from the database that the three agreed
+global and detailed routing then differed. Run spare-1 came from that
+odd run. Run spare-2 starts from the database that the three agreed
 on. Four runs of ``optimize_mirroring`` alone on that database agreed, so
 the step that differed was not found. The release run will show whether
 the build repeats.

@@ -49,7 +49,7 @@ tree-i        7d29686  Clock tree      +0.046    0.000     +0.044     -         
 power-trial   005a59e  ECO, views      +0.315    0.000     +0.050     0         0      830,658
 release-1.2   54120da  Sign-off        +0.315    0.000     +0.050     0         0      830,658
 spare-a       f925ef6  Global route    -         -         -          -         -      not taken
-spare-trial-1 21e7fe9  Sign-off        +0.123    0.000     +0.050     0         0      852,245
+spare-1       21e7fe9  Sign-off        +0.123    0.000     +0.050     0         0      852,245
 rehearsal-1   21e7fe9  ECO routing     -         -         -          -         21     not taken
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
@@ -116,11 +116,11 @@ is written by ``signoff run ... --record`` and is not edited by hand.
 * spare-a: the first build with spare cells, which stopped in global
   routing where setup repair had sized three fixed spare flip-flops over
   their neighbours (``release_1_3.rst``).
-* spare-trial-1: release 1.3's flow from synthesis to sign-off in the
+* spare-1: release 1.3's flow from synthesis to sign-off in the
   working checkout, with the spares restored after each repair and the late
   clock branches sized (``release_1_3.rst``). Sign-off failed only the
   rebuilt views and the record, which still held release 1.2's.
-* rehearsal-1: the metal-only ECO of the trial patch on spare-trial-1's
+* rehearsal-1: the metal-only ECO of the trial patch on spare-1's
   database, whose routing stalled at 21 violations at spare outputs under
   held nets; the DRC column counts them (``release_1_3.rst``).
 
