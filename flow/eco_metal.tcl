@@ -116,7 +116,7 @@ proc free_output {inst} {
         foreach obstruction [[ord::get_db_block] getObstructions] {
             set box [$obstruction getBBox]
             if {[[$box getTechLayer] getName] ne "Metal2"} continue
-            if {[$box xMin] <= [$pin xMin] && [$box yMin] <= [$pin yMin] && [$box xMax] >= [$pin xMax] && [$box yMax] >= [$pin yMax]
+            if {[$box xMin] < [$pin xMax] && [$box xMax] > [$pin xMin] && [$box yMin] < [$pin yMax] && [$box yMax] > [$pin yMin]
                     && [$box xMax] - [$box xMin] < 5000} {
                 odb::dbObstruction_destroy $obstruction
             }

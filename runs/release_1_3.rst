@@ -4,22 +4,22 @@
    Trials of release 1.3, the spare cells and the metal-only ECO
    ==========================================================================
 
-===============================================================
-Runs spare-1, spare-2 and rehearsal-1: Release 1.3, in progress
-===============================================================
+=================================================================
+Runs spare-1 to spare-3 and rehearsal-1: Release 1.3, in progress
+=================================================================
 
 Release 1.3 is release 1.2's macro with 957 spare cells in 27 clusters and
 a metal-only ECO stage (specification, sections 10 and 11). The RTL, bench,
 footprint and constraints are release 1.2's. This record covers the trial
-builds and the first rehearsal of the ECO. The release run from a fresh
-clone and the rehearsal's whole sign-off have not been run yet.
+builds and the first rehearsal of the ECO. The second rehearsal, its whole
+sign-off and the release run from a fresh clone have not been run yet.
 
 Run spare-1 is ``make signoff THREADS=8 SIGNOFF_ARGS="-j 8"`` in the
 working checkout at commit 21e7fe9, from synthesis to sign-off, with the own
 checks run on a copy of its final database and views. Run rehearsal-1
 is ``make eco-metal`` with the trial patch of ``eco/`` on that database. Its
-routing did not finish, and run spare-2 rebuilt the base with the fix
-from global routing onwards.
+routing did not finish, and runs spare-2 and spare-3 rebuilt the base
+with two forms of the fix from global routing onwards.
 
 1 Spares as built
 =================
@@ -172,10 +172,16 @@ A spare gate's output is open in the base, so its router ran other nets'
 Metal2 over the output pins, and with those nets held the ECO cannot reach
 them.
 
-The fix is in the base (E5). Global routing now keeps Metal2 clear over
-each spare gate's output (621 obstructions of the pin plus 0.2 um), and the
-ECO removes the obstruction of each output that it uses. Run spare-2
-repeats the flow from the clock-tree database with it.
+The fix belongs in the base (E5): global routing keeps Metal2 clear over
+each spare gate's output, and the ECO removes the obstruction of each
+output that it uses. Run spare-2 repeated the flow from the clock-tree
+database with obstructions over the whole of each of the 621 output pins
+and 0.2 um beyond. Global routing passed its gate at +0.414 ns, but
+detailed routing slowed: its third iteration took 10 minutes against 1.5
+in run spare-1 and left 1,777 violations against 297, so the run was
+stopped. Run spare-3 keeps a square of one Metal2 track pitch (0.48 um) at
+the middle of each output pin instead. It was still in detailed routing
+when this record was written, and the second rehearsal waits for it.
 
 4 Determinism
 =============
@@ -184,8 +190,8 @@ Three runs of the clock-tree stage on the same placed database gave the
 same database, and one gave another: one flip-flop
 (``u_llr_chain.west_skid_data[22]``) was mirrored (FS against S), and
 global and detailed routing then differed. Run spare-1 came from that
-odd run. Run spare-2 starts from the database that the three agreed
-on. Four runs of ``optimize_mirroring`` alone on that database agreed, so
-the step that differed was not found. The release run will show whether
-the build repeats.
+odd run. Run spare-2 started from the database that the three agreed
+on, as does run spare-3. Four runs of ``optimize_mirroring`` alone on that
+database agreed, so the step that differed was not found. The release run
+will show whether the build repeats.
 

@@ -51,6 +51,7 @@ release-1.2   54120da  Sign-off        +0.315    0.000     +0.050     0         
 spare-a       f925ef6  Global route    -         -         -          -         -      not taken
 spare-1       21e7fe9  Sign-off        +0.123    0.000     +0.050     0         0      852,245
 rehearsal-1   21e7fe9  ECO routing     -         -         -          -         21     not taken
+spare-2       aaf57a2  Detailed route  +0.414    0.000     -          0         1,777  not taken
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
@@ -123,4 +124,8 @@ is written by ``signoff run ... --record`` and is not edited by hand.
 * rehearsal-1: the metal-only ECO of the trial patch on spare-1's
   database, whose routing stalled at 21 violations at spare outputs under
   held nets; the DRC column counts them (``release_1_3.rst``).
+* spare-2: spare-1's flow from the clock-tree database that three of four
+  runs of that stage gave, with Metal2 obstructions over the spare gates'
+  outputs. Stopped in detailed routing at 1,777 violations after the third
+  iteration; slack is global routing's (``release_1_3.rst``).
 

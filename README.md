@@ -102,6 +102,22 @@ The test command is `.ci/run`, which runs
 the flow through placement with its checks (`make ci-flow`), the early
 sign-off on the placed database, and `make check-floorplan`.
 
+## Release 1.3, in progress
+
+Release 1.3 adds 957 spare cells in 27 clusters and a metal-only ECO stage
+to release 1.2, with the same RTL, function, interface, footprint and
+constraints (specification, sections 10 and 11; integration notes,
+section 9). It is not released yet. Trial run spare-1 built it from
+synthesis and gave `SIGNOFF FAIL` with only the rebuilt views and the
+record failing, since `views/` and `runs/signoff.csv` still hold release
+1.2's, and the mutants open. It drew 55.180 mW on the workload (goal 56.0
+mW), met setup by +0.123 ns and hold by +0.050 ns, and kept insertion at
+2.529 ns. Every own check passed, the spare check among them. The first
+rehearsal of the ECO on its database stalled in routing at spare outputs
+that other nets' Metal2 covered, and the base now keeps Metal2 clear over
+them (run spare-2). The rehearsal's sign-off and the release run from a
+fresh clone are still to run. The record is `runs/release_1_3.rst`.
+
 ## Release 1.2
 
 Release 1.2 is the layout of run release-1.2, one uninterrupted `make
