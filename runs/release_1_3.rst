@@ -195,3 +195,64 @@ on, as does run spare-3. Four runs of ``optimize_mirroring`` alone on that
 database agreed, so the step that differed was not found. The release run
 will show whether the build repeats.
 
+5 Release 1.2's VSS drop and flip-flop power
+============================================
+
+Two figures of release 1.2 were left unexplained (G2). Both were read from
+the sign-off outputs of runs release-1.1 and release-1.2, with small copies
+of sign-off's own IR and power scripts run on their databases. The IR
+analysis runs at the typical corner, 1.2 V.
+
+The drop on VSS rose from 1.26 to 1.63 mV while power fell from 64.4 to
+53.5 mW. The grid and the current model are the same in both releases. The
+special nets of both final DEFs are identical, both analyses feed the same
+28 TopMetal1 shapes of each net, and each instance's current is its power
+from sign-off's table on both rails. The worst point lies in both releases
+at about (1,300, 669) um. There the Metal1 rails stop 40 um short of channel
+buffer C1, so the nearby VSS strap at x = 1,308.9 um does not reach them,
+and the current of the last 71 um of the rail leaves through one via stack
+at x = 1,233.28 um, about 18 ohms. Release 1.1 had placed trunk buffer
+``clkbuf_2_3_0_clk`` on the row above. Release 1.2 put it on that VSS rail
+segment beside two other trunk buffers, whose power is mostly the
+switching of their output nets and stayed at 41 to 54 uW each.
+
+=========================================================  ===========  ===========
+Figure                                                     Release 1.1  Release 1.2
+=========================================================  ===========  ===========
+Worst drop on VSS                                          1.26 mV      1.63 mV
+Worst drop on VDD                                          1.32 mV      1.24 mV
+Power on the VSS rail from x = 1,233 to 1,304 um           104.9 uW     145.2 uW
+Current in the VSS via stack at (1,233.28, 669.06) um      64.7 uA      81.4 uA
+Current in the VDD via stack at (1,271.08, 672.84) um      67.8 uA      64.0 uA
+=========================================================  ===========  ===========
+
+The stack's current times its resistance gives 1.17 and 1.47 mV, and the
+rail out to the buffers 0.10 and 0.17 mV more. With ``clkbuf_2_3_0_clk``
+moved back to its release 1.1 row in a copy of the solver's script alone,
+which is not a legal placement, the drop fell to 1.30 mV. About 0.04 mV
+moves to the next rail and was not traced.
+
+Flip-flop power fell 0.33 mW on the same activity, since every Q pin toggles
+at the same rate in both runs. Release 1.2's smaller leaf buffers slowed the
+clock at the flip-flops, from a mean of 25 to 54 ps rising, and the
+Liberty's clock-pin energy of ``sg13g2_sdfrbpq_1`` falls with input slew
+(0.01107 pJ at 18.6 ps, 0.01071 pJ at 96.6 ps). Imposing each release's
+clock-pin slews on the other's layout moved internal power by 0.184 mW
+both ways. The rest is switching power on shorter Q wires, which the repair
+of release 1.2 buffered anew, and 259 flip-flops that repair sized the other
+way (149 to ``sg13g2_sdfrbpq_1``, 110 to ``sg13g2_sdfrbpq_2``). Why the Q
+wires got shorter was not traced.
+
+==============================================  ===========  ===========  ========
+Flip-flop power                                 Release 1.1  Release 1.2  Change
+==============================================  ===========  ===========  ========
+Internal                                        24.970 mW    24.781 mW    -0.189
+of which clock-pin slew                                                   -0.184
+Switching, 7,706 flip-flops of the same size    3.957 mW     3.895 mW     -0.062
+Switching, 259 resized flip-flops               0.378 mW     0.301 mW     -0.077
+Leakage                                         0.834 mW     0.834 mW     0.000
+Total                                           30.139 mW    29.811 mW    -0.328
+==============================================  ===========  ===========  ========
+
+The scripts of this analysis were one-off copies of sign-off's and are not
+kept in the project.
