@@ -107,8 +107,8 @@ proc take_spare {kind x y {farthest 0}} {
     return $best
 }
 
-# The base keeps Metal2 clear over every spare gate's output, and a spare in
-# use loses that obstruction.
+# A Metal2 obstruction that keeps a spare gate's output clear, where the
+# base has one, goes once the spare is in use.
 proc free_output {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue

@@ -22,35 +22,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # ------------------------------------------------------------------------------
-# Spare outputs
-# ------------------------------------------------------------------------------
-
-# A spare gate's output stays open until an ECO uses it, so the router would
-# run other nets' Metal2 over it, which a metal-only change cannot move. The
-# rehearsal on the first trial left 21 violations at such outputs. A square
-# of one track pitch at the middle of each output pin keeps a landing for
-# its via, and the ECO removes the square of each output that it uses.
-# Obstructions over the whole pin and 0.2 um beyond made the third
-# iteration of detailed routing take 10 minutes against 1.5.
-set spare_keep_out 0.48
-set spare_layer    [[ord::get_db_tech] findLayer Metal2]
-set kept 0
-foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || [string match spare_tie_* [$inst getName]] || [is_scan_flop $inst]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set box  [$iterm getBBox]
-        set half [expr {[lindex [to_dbu $spare_keep_out] 0] / 2}]
-        set x    [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y    [expr {([$box yMin] + [$box yMax]) / 2}]
-        odb::dbObstruction_create $block $spare_layer [expr {$x - $half}] [expr {$y - $half}] \
-            [expr {$x + $half}] [expr {$y + $half}]
-        incr kept
-    }
-}
-puts "Metal2 kept clear over $kept spare outputs"
-
-# ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 

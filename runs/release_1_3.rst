@@ -19,7 +19,8 @@ working checkout at commit 21e7fe9, from synthesis to sign-off, with the own
 checks run on a copy of its final database and views. Run rehearsal-1
 is ``make eco-metal`` with the trial patch of ``eco/`` on that database. Its
 routing did not finish, and runs spare-2 and spare-3 rebuilt the base
-with two forms of the fix from global routing onwards.
+with two forms of a fix from global routing onwards, neither of which
+converged in detailed routing.
 
 1 Spares as built
 =================
@@ -179,9 +180,17 @@ database with obstructions over the whole of each of the 621 output pins
 and 0.2 um beyond. Global routing passed its gate at +0.414 ns, but
 detailed routing slowed: its third iteration took 10 minutes against 1.5
 in run spare-1 and left 1,777 violations against 297, so the run was
-stopped. Run spare-3 keeps a square of one Metal2 track pitch (0.48 um) at
-the middle of each output pin instead. It was still in detailed routing
-when this record was written, and the second rehearsal waits for it.
+stopped. Run spare-3 kept a square of one Metal2 track pitch (0.48 um) at
+the middle of each output pin's bounding box instead. Its iterations took
+about as long as spare-1's, but the violations stayed at 420 from the 7th
+iteration to the 10th, where the run was stopped. Its marker report was not
+written, so the cause was not read. A likely one is that the middle of an
+output pin's bounding box lies over or next to the cell's own inputs,
+whose tie nets need Metal2 there. Neither form is kept, and the flow stays
+as in run spare-1. The next attempt should place the landing on the
+output pin's own shape away from the inputs, or let the ECO release the
+few signal nets that cover an output it uses, with clock nets never among
+them.
 
 4 Determinism
 =============
@@ -191,7 +200,7 @@ same database, and one gave another: one flip-flop
 (``u_llr_chain.west_skid_data[22]``) was mirrored (FS against S), and
 global and detailed routing then differed. Run spare-1 came from that
 odd run. Run spare-2 started from the database that the three agreed
-on, as does run spare-3. Four runs of ``optimize_mirroring`` alone on that
+on, as did run spare-3. Four runs of ``optimize_mirroring`` alone on that
 database agreed, so the step that differed was not found. The release run
 will show whether the build repeats.
 

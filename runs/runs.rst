@@ -52,6 +52,7 @@ spare-a       f925ef6  Global route    -         -         -          -         
 spare-1       21e7fe9  Sign-off        +0.123    0.000     +0.050     0         0      852,245
 rehearsal-1   21e7fe9  ECO routing     -         -         -          -         21     not taken
 spare-2       aaf57a2  Detailed route  +0.414    0.000     -          0         1,777  not taken
+spare-3       1850cef  Detailed route  +0.431    0.000     -          0         420    not taken
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
@@ -128,4 +129,8 @@ is written by ``signoff run ... --record`` and is not edited by hand.
   runs of that stage gave, with Metal2 obstructions over the spare gates'
   outputs. Stopped in detailed routing at 1,777 violations after the third
   iteration; slack is global routing's (``release_1_3.rst``).
+* spare-3: as spare-2 with a 0.48 um Metal2 square at the middle of each
+  spare gate output. Stopped after the 10th iteration of detailed routing
+  at 420 violations, which had not moved since the 7th; neither form of the
+  obstruction is kept (``release_1_3.rst``).
 

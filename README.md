@@ -114,10 +114,11 @@ record failing, since `views/` and `runs/signoff.csv` still hold release
 mW), met setup by +0.123 ns and hold by +0.050 ns, and kept insertion at
 2.529 ns. Every own check passed, the spare check among them. The first
 rehearsal of the ECO on its database stalled in routing at spare outputs
-that other nets' Metal2 covered, so the base now keeps a Metal2 landing
-clear at each spare gate output (runs spare-2 and spare-3). The second
-rehearsal, its whole sign-off and the release run from a fresh clone are
-still to run. The record is `runs/release_1_3.rst`, and `runs/spares.png`
+that other nets' Metal2 covered. Two forms of a Metal2 landing kept clear
+at each spare gate output (runs spare-2 and spare-3) kept detailed routing
+from converging, so neither is kept, and the flow stays as in run spare-1.
+A working fix, the second rehearsal, its whole sign-off and the release
+run from a fresh clone are still to come. The record is `runs/release_1_3.rst`, and `runs/spares.png`
 shows the clusters.
 
 ## Release 1.2
