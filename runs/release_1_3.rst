@@ -187,10 +187,17 @@ iteration to the 10th, where the run was stopped. Its marker report was not
 written, so the cause was not read. A likely one is that the middle of an
 output pin's bounding box lies over or next to the cell's own inputs,
 whose tie nets need Metal2 there. Neither form is kept, and the flow stays
-as in run spare-1. The next attempt should place the landing on the
-output pin's own shape away from the inputs, or let the ECO release the
-few signal nets that cover an output it uses, with clock nets never among
-them.
+as in run spare-1.
+
+A trial of the second way round, on rehearsal-1's patched database, routed
+the changed nets for 6 iterations, released the 14 held signal nets that
+the router's markers named (no clock net among them), and routed again in
+the same session. The second pass stopped with DRT-0218 (guide not
+connected to the design) on the released nets, since the second global
+route gave them no usable guides, so the outcome is not known. The next
+attempt should either place the landing on the output pin's own shape
+away from the inputs, or release such nets through the global router's
+incremental mode, as the flow's ECO stage does.
 
 4 Determinism
 =============
