@@ -454,7 +454,8 @@ testbench's run list.
      - The mix is counted from release 1.2's routed netlist. Every cluster
        holds three delay cells, four buffers and a strong buffer, and the
        rehearsal closes one such path with spare delay cells alone.
-     - The rehearsal's sign-off, hold at fast
+     - The rehearsal's sign-off, hold at fast (open: the first rehearsal's
+       routing did not finish; the placement estimate gave +0.056 ns)
 
    * - E2
      - Release 1.2 needed 461 antenna diodes, which a metal-only change
@@ -465,8 +466,8 @@ testbench's run list.
        new connection beyond the reach, no cell-inserting repair in the stage,
        and a spare reach bounded by the antenna ratio as well (300 um, and
        200 um along one axis).
-     - The rehearsal's antenna check, and the reach measured by the own
-       spare check
+     - The reach measured by the own spare check of run spare-1 (294 um,
+       194 um along one axis); the rehearsal's antenna check is open
 
    * - E3
      - ``share_ties`` and ``regroup_ties`` rewire every tie load, and
@@ -488,7 +489,8 @@ testbench's run list.
        changed nets route, the splice fails if any other net differs from
        the start, and the rehearsal runs the whole sign-off and the own
        checks.
-     - The rehearsal's record of the nets routed again
+     - The rehearsal's record of the nets routed again (open: in the first
+       rehearsal the held nets covered 25 of 28 router markers)
 
    * - E5
      - The rehearsal needs the release's database, so a base fault that it
@@ -498,7 +500,7 @@ testbench's run list.
        kept, and the rehearsal runs on its database. The release run must
        reproduce the trial byte for byte.
      - The release record's comparison of the trial's and the release's
-       sums
+       sums (open: no release run yet)
 
    * - G1
      - Insertion is 2.539 ns at slow in release 1.2, 0.16 ns from the limit,
