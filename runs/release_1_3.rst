@@ -613,9 +613,24 @@ the full deck (6,038 s) passed, and so did equivalence, the bench on the
 final netlist, the comparison with the RTL, slack, clocks, electrical
 rules, power and IR drop. The mutants fail at 25 of 30 as in every
 release, since the ECO's configuration has no pending row and the locked
-list allows none. The record failed as in rehearsal-4. A second run of
-the same configuration with ``--record``, which writes the ECO's rows of
-``runs/signoff.csv``, was still in DRC when this record was written.
+list allows none. The record failed as in rehearsal-4.
+
+A second run of the same configuration on the same database, with
+``--record`` and ``-j 12``, wrote the ECO's rows of ``runs/signoff.csv``
+beside release 1.3's. Its verdict was the first run's but for the record,
+and its DRC with the full deck took 6,261 s::
+
+   PASS  drc          3 of 3 items passed, 6261 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hccc_decoder_eco (not signed off): 30 passed; failed: mutants; not applicable: levels, faults, record
+
+A partial run of the record and the checks that give its figures then
+compared the ECO's rows with the database and passed::
+
+   PASS  record       16 of 16 items passed, 0 s
+
+Its figures equal the first run's, so the rehearsal's whole sign-off fails
+only the mutants.
 
 =====================================  ===============  ===============
 Figure                                 release-1.3      rehearsal-5

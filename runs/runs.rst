@@ -64,8 +64,10 @@ release-1.3   9bda13c  Sign-off        +0.081    0.000     +0.051     0         
 Records
 =======
 
-``signoff.csv`` holds the main figures of the last recorded sign-off run. It
-is written by ``signoff run ... --record`` and is not edited by hand.
+``signoff.csv`` holds the main figures of the last recorded sign-off run
+of each configuration: release-1.3's for ``hccc_decoder`` and
+rehearsal-5's for ``hccc_decoder_eco``. It is written by ``signoff run ...
+--record`` and is not edited by hand.
 
 * place-w16: first placement of the full design (``place_w16.rst``)
 * place-w12: WINDOW chosen for size, placement again (``place_w12.rst``)
@@ -162,9 +164,12 @@ is written by ``signoff run ... --record`` and is not edited by hand.
 * rehearsal-5: the same ECO with every net at an antenna pass's markers
   routed again. Its whole sign-off and every own check passed but the
   mutants, which the ECO's configuration has no pending row for, and the
-  record, which held no row for the ECO (``release_1_3.rst``).
+  record, which held no row for the ECO. A second whole run with
+  ``--record`` wrote the ECO's rows of ``signoff.csv`` and failed only the
+  mutants (``release_1_3.rst``).
 * release-1.3: release 1.3, one uninterrupted ``make signoff THREADS=8
   SIGNOFF_ARGS="--record -j 8"`` in a fresh clone of commit 9bda13c, whose
   final DEF, GDS and every view equal spare-trial's byte for byte. Sign-off
-  gave ``SIGNOFF OPEN`` with the mutants open, and every own check passed;
-  ``signoff.csv`` is its ``--record`` (``release_1_3.rst``).
+  gave ``SIGNOFF OPEN`` with the mutants open, and every own check passed.
+  The ``hccc_decoder`` rows of ``signoff.csv`` are its ``--record``
+  (``release_1_3.rst``).

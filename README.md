@@ -175,9 +175,10 @@ routed again on Metal2 and Metal3 alone. Its whole sign-off
 signed off): 30 passed; failed: mutants, record`, the frozen check, DRC,
 LVS and antennas among the passes, with setup +0.044 ns, hold +0.052 ns
 and 55.274 mW, and every own check passed. The mutants fail since the
-ECO's configuration has no pending row, and the record since
-`runs/signoff.csv` held no row for the ECO; a run with `--record` that
-writes it was still in DRC when this was written. `runs/spares.png`
+ECO's configuration has no pending row. The record failed since
+`runs/signoff.csv` held no row for the ECO. A second whole run with
+`--record` wrote that row and failed only the mutants, and a partial run
+then passed the record against it. `runs/spares.png`
 shows the clusters, and `runs/release_1_3.rst`, section 8, gives the
 record.
 
