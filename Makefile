@@ -47,10 +47,20 @@ ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 # Stage runtimes
 timed = start=$$SECONDS; $(1); echo "$(2) $$((SECONDS - start)) s" >> $(LOGS)/runtimes.txt
 
-# A stamp holds a hash of its inputs and changes only with their content,
-# so a stage reruns when an input's content changes, not its date.
+# A stamp holds a hash of its inputs and of its stage's command, and changes
+# only with their content, so a stage reruns when an input's content or its
+# command changes, not a date. The command is the stage's recipe as written
+# (NAME_recipe) with the macros and settings that it names (NAME_uses).
+define newline
+
+
+endef
+
+stage_command = $(value $(1)_recipe)$(foreach name,$($(1)_uses),$(newline)$(name) = $(value $(name)))
+
 $(HASHES)/%.sha: FORCE
-	@scripts/input_hash.sh $@ $(filter-out FORCE,$^)
+	$(shell mkdir -p $(@D))$(file >$(@:.sha=.command),$(call stage_command,$*))
+	@scripts/input_hash.sh $@ $(@:.sha=.command) $(filter-out FORCE,$^)
 
 .PHONY: all synth floorplan place ci-flow check-flow check-floorplan clean FORCE
 all: place
@@ -63,12 +73,17 @@ synth: $(SYNTH_NETLIST)
 
 $(HASHES)/synth.sha: $(RTL) flow/config.mk flow/synth.tcl $(SDC) $(SLOW_LIBS)
 
-$(SYNTH_NETLIST): $(HASHES)/synth.sha
+define synth_recipe
 	@mkdir -p $(LOGS) $(@D)
 	$(ORFS) clean_synth > /dev/null
 	$(call timed,TMPDIR=/tmp $(ORFS) synth > $(LOGS)/1_synth.log 2>&1,synth)
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	python3 scripts/cell_count.py $@ $(SLOW_LIBS) | tee build/synth/cell_count.txt
+endef
+synth_uses := ORFS timed THREADS
+
+$(SYNTH_NETLIST): $(HASHES)/synth.sha
+	$(synth_recipe)
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -78,16 +93,26 @@ floorplan: $(FLOORPLAN_ODB)
 
 $(HASHES)/floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_COMMON)
 
-$(RESULTS)/2_1_floorplan.odb: $(HASHES)/floorplan.sha
+define floorplan_recipe
 	@mkdir -p $(LOGS) $(@D)
 	$(call timed,SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1,floorplan)
+endef
+floorplan_uses := OPENROAD timed THREADS
+
+$(RESULTS)/2_1_floorplan.odb: $(HASHES)/floorplan.sha
+	$(floorplan_recipe)
 
 $(HASHES)/pdn.sha: $(RESULTS)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)
 
-$(FLOORPLAN_ODB): $(HASHES)/pdn.sha
+define pdn_recipe
 	@mkdir -p $(@D)
 	$(call timed,$(OPENROAD) flow/pdn.tcl > $(LOGS)/2_2_pdn.log 2>&1,pdn)
 	cp $(RESULTS)/2_2_pdn.odb $@
+endef
+pdn_uses := OPENROAD timed THREADS
+
+$(FLOORPLAN_ODB): $(HASHES)/pdn.sha
+	$(pdn_recipe)
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -97,13 +122,18 @@ place: $(PLACED_ODB)
 
 $(HASHES)/place.sha: $(FLOORPLAN_ODB) flow/place.tcl flow/scan_chains.tcl flow/spares.tcl $(STAGE_COMMON)
 
-$(PLACED_ODB): $(HASHES)/place.sha
+define place_recipe
 	@mkdir -p $(REPORTS) $(@D)
 	$(call timed,$(OPENROAD) flow/place.tcl > $(LOGS)/3_place.log 2>&1,place)
 	cp $(RESULTS)/3_3_place_detail.odb $@
 	cp $(REPORTS)/place_timing.rpt $(@D)/timing.rpt
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(RESULTS)/3_3_place_detail.def \
 	    -rd image=$(@D)/hccc_decoder.png -rd width=2000 -rd lefs="$(LEFS)"
+endef
+place_uses := OPENROAD timed THREADS
+
+$(PLACED_ODB): $(HASHES)/place.sha
+	$(place_recipe)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -138,11 +168,16 @@ cts: $(CTS_ODB)
 
 $(HASHES)/cts.sha: $(PLACED_ODB) flow/cts.tcl flow/late_branches.tcl $(PNR_COMMON)
 
-$(CTS_ODB): $(HASHES)/cts.sha
+define cts_recipe
 	@mkdir -p $(REPORTS) $(@D)
 	$(call timed,PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1,cts)
 	cp $(RESULTS)/4_cts.odb $@
 	cp $(REPORTS)/cts.rpt $(@D)/timing.rpt
+endef
+cts_uses := OPENROAD timed THREADS
+
+$(CTS_ODB): $(HASHES)/cts.sha
+	$(cts_recipe)
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -154,21 +189,31 @@ global-route: $(RESULTS)/5_1_grt.odb
 
 $(HASHES)/global_route.sha: $(CTS_ODB) flow/global_route.tcl $(PNR_COMMON)
 
-$(RESULTS)/5_1_grt.odb: $(HASHES)/global_route.sha
+define global_route_recipe
 	@mkdir -p $(REPORTS)
 	$(call timed,CTS_ODB=$(CTS_ODB) $(OPENROAD) flow/global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1,global_route)
+endef
+global_route_uses := OPENROAD timed THREADS
+
+$(RESULTS)/5_1_grt.odb: $(HASHES)/global_route.sha
+	$(global_route_recipe)
 
 route: $(ROUTED_ODB)
 
 $(HASHES)/detail_route.sha: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(PNR_COMMON)
 
-$(ROUTED_ODB): $(HASHES)/detail_route.sha
+define detail_route_recipe
 	@mkdir -p $(REPORTS) $(@D)
 	$(call timed,$(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_detail_route.log 2>&1,detail_route)
 	cp $(RESULTS)/5_2_route.odb $@
 	cp $(REPORTS)/route.rpt $(@D)/timing.rpt
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(RESULTS)/5_2_route.def \
 	    -rd image=$(@D)/hccc_decoder.png -rd width=2000 -rd lefs="$(LEFS)"
+endef
+detail_route_uses := OPENROAD timed THREADS
+
+$(ROUTED_ODB): $(HASHES)/detail_route.sha
+	$(detail_route_recipe)
 
 # ------------------------------------------------------------------------------
 # ECO
@@ -190,7 +235,7 @@ $(HASHES)/eco.sha: $(ROUTED_ODB) flow/eco.tcl flow/late_branches.tcl $(PNR_COMMO
 ECO_ROUND = ROUTED_ODB=$(1) ECO_SPEF=$(2) ECO_NAME=$(3) TIMING_CORNERS="slow typ fast" \
             $(OPENROAD) flow/eco.tcl > $(LOGS)/$(3).log 2>&1
 
-$(ECO_ODB): $(HASHES)/eco.sha
+define eco_recipe
 	@mkdir -p $(REPORTS) $(@D)
 	$(call timed,$(call ECO_ROUND,$(ROUTED_ODB),$(RESULTS)/5_2_route,5_3_eco_1),eco_1)
 	$(call timed,$(call ECO_ROUND,$(RESULTS)/5_3_eco_1.odb,$(RESULTS)/5_3_eco_1,5_3_eco_2),eco_2)
@@ -199,6 +244,11 @@ $(ECO_ODB): $(HASHES)/eco.sha
 	cp $(REPORTS)/5_3_eco_1.rpt $(@D)/timing_1.rpt
 	cp $(REPORTS)/5_3_eco_2.rpt $(@D)/timing_2.rpt
 	cp $(REPORTS)/5_3_eco.rpt $(@D)/timing.rpt
+endef
+eco_uses := ECO_ROUND OPENROAD timed THREADS
+
+$(ECO_ODB): $(HASHES)/eco.sha
+	$(eco_recipe)
 
 # ------------------------------------------------------------------------------
 # Final database and GDS
@@ -208,11 +258,16 @@ final: $(FINAL_ODB)
 
 $(HASHES)/final.sha: $(ECO_ODB) flow/finish.tcl $(PNR_COMMON)
 
-$(FINAL_ODB): $(HASHES)/final.sha
+define final_recipe
 	@mkdir -p $(REPORTS) $(@D)
 	$(call timed,ECO_ODB=$(ECO_ODB) $(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log 2>&1,final)
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.odb $@
+endef
+final_uses := OPENROAD timed THREADS
+
+$(FINAL_ODB): $(HASHES)/final.sha
+	$(final_recipe)
 
 # The layout is streamed from the DEF, with the kit's cell and SRAM layouts
 # merged in. The technology file names its LEFs relative to the DEF's real
@@ -246,8 +301,13 @@ gds: $(FINAL_GDS)
 $(HASHES)/gds.sha: $(FINAL_ODB) $(GDS_FILES) $(LEFS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
                    scripts/gds_stamp.py
 
-$(FINAL_GDS): $(HASHES)/gds.sha
+define gds_recipe
 	$(call stream_gds,$(FINAL_DEF),$@,$(LOGS)/6_gds.log)
+endef
+gds_uses := stream_gds timed GDS_FILES GDS_EMPTY
+
+$(FINAL_GDS): $(HASHES)/gds.sha
+	$(gds_recipe)
 
 # Pictures of macros, notch, pins and placed cells, of the clock-tree
 # buffers and gates by cell size, and of the spare cells by kind, with no
@@ -366,9 +426,12 @@ check-utilization:
 	START_ODB=$(FLOORPLAN_ODB) LAYOUT_ODB=$(LATEST_ODB) $(OPENROAD) scripts/check_utilization.tcl 2>&1 \
 	    | grep -E '^(PASS|FAIL|INFO|Error)' | tee $(CHECKS)/$@.log
 
+XPROP_PATCH ?=
+
 check-xprop:
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_xprop.py --work $(CHECKS)/xprop 2>&1 | tee $(CHECKS)/$@.log
+	python3 scripts/check_xprop.py --work $(CHECKS)/xprop $(if $(XPROP_PATCH),--patch $(XPROP_PATCH)) 2>&1 \
+	    | tee $(CHECKS)/$@.log
 
 check-scan:
 	@mkdir -p $(CHECKS)/scan
@@ -439,17 +502,27 @@ signoff-scripts:
 # ------------------------------------------------------------------------------
 
 # A patch in eco/ is applied to a copy of the RTL, which is synthesized as
-# the design is. The cones of the changed registers in that netlist are
-# mapped on the spare kinds, wired on the spares of the final database and
-# routed with every other wire held, so that only metal and via masks
-# change. The ECO has a sign-off configuration of its own and runs the own
-# checks on its database. The rehearsal's patch leaves the function equal.
-METAL_PATCH     ?= eco/trial.patch
-METAL_REGISTERS ?= eco/trial.registers
-METAL_SETTINGS  ?= eco/trial.tcl
-METAL_DIR       := build/eco_metal
+# the design is. The changed logic, written against nets of the final
+# database in a change netlist, is mapped on the spare kinds as one netlist
+# and proved equal to the patched synthesis with the base's cones included.
+# It is wired on the spares of the final database and routed with every
+# other wire held, so that only metal and via masks change. The ECO has a
+# sign-off configuration of its own, which judges the patched RTL and bench
+# copies, and runs the own checks on its database. The trial patch of the
+# rehearsals (make eco-trial) leaves the function equal.
+METAL_PATCH     ?= eco/dropped_rtl.patch
+METAL_TB_PATCH  ?= eco/dropped_tb.patch
+METAL_CHANGE    ?= eco/dropped_change.v
+METAL_REGISTERS ?=
+METAL_SETTINGS  ?= eco/dropped.tcl
+# Spare clusters within reach of the change, whose gates the mapping is
+# held to (specification, section 11)
+METAL_CLUSTERS  ?= 6
+METAL_DIR       ?= build/eco_metal
+METAL_STAMPS    := $(METAL_DIR)/stamps
 METAL_WORK      := $(METAL_DIR)/work
 METAL_SYNTH     := $(METAL_DIR)/hccc_decoder.synth.v
+METAL_DESIGN    := $(METAL_DIR)/design.json
 METAL_ODB       := $(METAL_DIR)/final/hccc_decoder.odb
 METAL_DEF       := $(METAL_DIR)/final/hccc_decoder.def
 METAL_GDS       := $(METAL_DIR)/final/hccc_decoder.gds
@@ -462,33 +535,87 @@ METAL_OUT       ?= build/signoff-eco
 METAL_BASE_ODB  := build/final/hccc_decoder.odb
 METAL_BASE_DEF  := build/final/hccc_decoder.def
 
-.PHONY: eco-synth eco-metal eco-signoff
+.PHONY: eco-sources eco-synth eco-metal eco-signoff eco-trial
+
+$(METAL_STAMPS)/%.sha: FORCE
+	$(shell mkdir -p $(@D))$(file >$(@:.sha=.command),$(call stage_command,metal_$*))
+	@scripts/input_hash.sh $@ $(@:.sha=.command) $(filter-out FORCE,$^)
+
+# Patched copies of the RTL and the bench, and the design file that names
+# them for the ECO's sign-off
+eco-sources: $(METAL_DESIGN)
+
+$(METAL_STAMPS)/sources.sha: $(RTL) tb/hccc_decoder_tb.sv design.json $(METAL_PATCH) $(METAL_TB_PATCH)
+
+define metal_sources_recipe
+	rm -rf $(METAL_DIR)/rtl $(METAL_DIR)/tb
+	mkdir -p $(METAL_DIR)/tb
+	cp -r rtl $(METAL_DIR)/rtl
+	cp tb/hccc_decoder_tb.sv $(METAL_DIR)/tb/
+	patch -s -p1 -d $(METAL_DIR) < $(METAL_PATCH)
+	$(if $(METAL_TB_PATCH),patch -s -p1 -d $(METAL_DIR) < $(METAL_TB_PATCH))
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    design["files"] = ["$(METAL_DIR)/" + name for name in design["files"]]; \
+	    design["bench"]["files"] = ["$(METAL_DIR)/" + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open("$@", "w"), indent=2)'
+endef
+metal_sources_uses :=
+
+$(METAL_DESIGN): $(METAL_STAMPS)/sources.sha
+	$(metal_sources_recipe)
 
 eco-synth: $(METAL_SYNTH)
 
-$(HASHES)/eco_synth.sha: $(RTL) $(METAL_PATCH) flow/config.mk flow/synth.tcl $(SDC) $(SLOW_LIBS)
+$(METAL_STAMPS)/synth.sha: $(METAL_DESIGN) flow/config.mk flow/synth.tcl $(SDC) $(SLOW_LIBS)
 
-$(METAL_SYNTH): $(HASHES)/eco_synth.sha
-	rm -rf $(METAL_DIR)/rtl $(METAL_DIR)/orfs
-	mkdir -p $(METAL_DIR)
-	cp -r rtl $(METAL_DIR)/rtl
-	patch -p1 -d $(METAL_DIR) < $(METAL_PATCH)
+define metal_synth_recipe
+	rm -rf $(METAL_DIR)/orfs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	    WORK_HOME=$(METAL_DIR)/orfs NUM_CORES=$(THREADS) VERILOG_FILES="$(METAL_RTL)" synth \
 	    > $(METAL_DIR)/synth.log 2>&1
 	cp $(METAL_DIR)/orfs/results/ihp-sg13g2/hccc_decoder/base/1_2_yosys.v $@
+endef
+metal_synth_uses := THREADS
 
-# Cones of the changed registers, one NAME=KINDS a line in METAL_REGISTERS
-$(HASHES)/eco_cones.sha: $(METAL_SYNTH) $(METAL_REGISTERS) scripts/eco_cones.py flow/spares.tcl
+$(METAL_SYNTH): $(METAL_STAMPS)/synth.sha
+	$(metal_synth_recipe)
 
-$(METAL_WORK)/cones.json: $(HASHES)/eco_cones.sha
+# The change is mapped and proved before any spare is taken. The base's
+# netlist, written from the start database, supplies the cones of the nets
+# that the change netlist reads. Registers listed in METAL_REGISTERS, one
+# NAME=KINDS a line, have their whole cones mapped instead.
+METAL_BASE_NETLIST := $(METAL_WORK)/base.v
+
+$(METAL_STAMPS)/base_netlist.sha: $(METAL_BASE_ODB) scripts/write_netlist.tcl
+
+define metal_base_netlist_recipe
+	@mkdir -p $(METAL_WORK)
+	NETLIST_ODB=$(METAL_BASE_ODB) NETLIST_OUT=$@ $(OPENROAD) scripts/write_netlist.tcl > $(METAL_WORK)/base_netlist.log 2>&1
+endef
+metal_base_netlist_uses := OPENROAD
+
+$(METAL_BASE_NETLIST): $(METAL_STAMPS)/base_netlist.sha
+	$(metal_base_netlist_recipe)
+
+$(METAL_STAMPS)/cones.sha: $(METAL_SYNTH) $(METAL_BASE_NETLIST) $(METAL_CHANGE) $(METAL_REGISTERS) \
+                           scripts/eco_cones.py flow/spares.tcl
+
+define metal_cones_recipe
 	@mkdir -p $(METAL_WORK)
 	registers=(); \
-	while read -r line; do \
+	$(if $(METAL_REGISTERS),while read -r line; do \
 	    [[ -z "$$line" || "$$line" == \#* ]] || registers+=(--register "$$line"); \
-	done < $(METAL_REGISTERS); \
-	python3 scripts/eco_cones.py --netlist $(METAL_SYNTH) "$${registers[@]}" --liberty $(firstword $(SLOW_LIBS)) \
-	    --kinds flow/spares.tcl --out $@ --work $(METAL_WORK)/cones | tee $(METAL_WORK)/cones.log
+	done < $(METAL_REGISTERS);) \
+	python3 scripts/eco_cones.py --netlist $(METAL_SYNTH) "$${registers[@]}" \
+	    $(if $(METAL_CHANGE),--change $(METAL_CHANGE)) $(if $(METAL_CLUSTERS),--clusters $(METAL_CLUSTERS)) \
+	    --base-netlist $(METAL_BASE_NETLIST) \
+	    --liberty $(firstword $(SLOW_LIBS)) --kinds flow/spares.tcl --out $@ --work $(METAL_WORK)/cones \
+	    | tee $(METAL_WORK)/cones.log
+endef
+metal_cones_uses := METAL_CLUSTERS
+
+$(METAL_WORK)/cones.json: $(METAL_STAMPS)/cones.sha
+	$(metal_cones_recipe)
 
 eco-metal: $(METAL_GDS)
 
@@ -528,12 +655,12 @@ METAL_SPLICE = python3 scripts/def_splice.py --start $(METAL_BASE_DEF) --patched
 # highest.
 METAL_LAYERS ?= Metal2-Metal4
 
-$(HASHES)/eco_metal.sha: $(METAL_BASE_ODB) $(METAL_WORK)/cones.json $(METAL_SETTINGS) flow/eco_metal.tcl \
+$(METAL_STAMPS)/metal.sha: $(METAL_BASE_ODB) $(METAL_WORK)/cones.json $(METAL_SETTINGS) flow/eco_metal.tcl \
                          flow/eco_finish.tcl scripts/eco_route.py scripts/def_splice.py scripts/spare_access.py \
                          scripts/eco_diodes.py scripts/wire_shapes.py $(METAL_BASE_DEF) \
                          $(PNR_COMMON)
 
-$(METAL_ODB): $(HASHES)/eco_metal.sha
+define metal_metal_recipe
 	@mkdir -p $(METAL_WORK) $(@D)
 	openroad -python -exit scripts/spare_access.py $(METAL_BASE_ODB) $(METAL_BASE_DEF) $(METAL_WORK)/spare_access.tsv \
 	    > $(METAL_WORK)/access.log 2>&1 || { grep FAIL $(METAL_WORK)/access.log; exit 1; }
@@ -575,14 +702,27 @@ $(METAL_ODB): $(HASHES)/eco_metal.sha
 	    "nets at router markers left: $$(grep -c . $(METAL_WORK)/marked_nets.txt || true)"
 	$(call timed,ECO_WORK=$(METAL_WORK) ECO_ODB=$@ $(OPENROAD) flow/eco_finish.tcl > $(METAL_WORK)/finish.log 2>&1,eco_finish)
 	cp $(METAL_WORK)/final.def $(METAL_DEF)
+endef
+metal_metal_uses := OPENROAD timed THREADS METAL_PASSES METAL_ANTENNA_PASSES METAL_LAYERS METAL_ANTENNA_LAYERS METAL_SPLICE
+
+$(METAL_ODB): $(METAL_STAMPS)/metal.sha
+	$(metal_metal_recipe)
 
 $(METAL_GDS): $(METAL_ODB)
 	$(call stream_gds,$(METAL_DEF),$@,$(METAL_WORK)/gds.log)
 
+# The rehearsals' trial patch, in a folder of its own
+eco-trial:
+	$(MAKE) --no-print-directory eco-metal METAL_DIR=build/eco_trial METAL_PATCH=eco/trial.patch \
+	    METAL_TB_PATCH= METAL_CHANGE= METAL_REGISTERS=eco/trial.registers METAL_SETTINGS=eco/trial.tcl \
+	    METAL_CLUSTERS=
+
 # The ECO's views, the whole sign-off with the same limits, and the own
-# checks on the ECO's database and views, whatever the command gives
+# checks on the ECO's database and views, whatever the command gives. The
+# four-state reset check runs on the patched RTL.
 METAL_VARS := HANDOFF_ODB=$(METAL_ODB) HANDOFF_GDS=$(METAL_GDS) FINAL_DEF=$(METAL_DEF) \
-            VIEWS=$(METAL_DIR)/views CHECKS=$(METAL_DIR)/checks SIGNOFF_DIR=$(METAL_OUT)
+            VIEWS=$(METAL_DIR)/views CHECKS=$(METAL_DIR)/checks SIGNOFF_DIR=$(METAL_OUT) \
+            XPROP_PATCH=$(METAL_PATCH)
 
 eco-signoff: $(METAL_GDS)
 	$(MAKE) --no-print-directory views $(METAL_VARS)
@@ -591,3 +731,15 @@ eco-signoff: $(METAL_GDS)
 	tail -n 1 $(METAL_OUT).log; \
 	$(MAKE) --no-print-directory signoff-scripts $(METAL_VARS) || status=1; \
 	exit $$status
+
+# The 120 MHz grade on the ECO's database
+METAL_120_OUT ?= build/signoff-eco-120
+
+.PHONY: eco-signoff-120
+eco-signoff-120: $(METAL_GDS)
+	$(MAKE) --no-print-directory views $(METAL_VARS)
+	signoff run signoff/hccc_decoder_eco.toml --only slack,clocks,electrical,power,ir \
+	    -D variant=-120 -D func_sdc=constraints/func_120.sdc \
+	    -D workload="test=workload +period_ns=8.333" --out $(METAL_120_OUT) \
+	    > $(METAL_120_OUT).log 2>&1 || { tail -n 1 $(METAL_120_OUT).log; exit 1; }
+	tail -n 1 $(METAL_120_OUT).log

@@ -204,7 +204,7 @@ Address      Name       Access  Function
 Register    Bits      Field               Reset     Meaning
 ==========  ========  ==================  ========  =====================================================
 ID          31:16     MAGIC               0x4843    Constant
-ID          15:8      VERSION             0x01      Constant
+ID          15:8      VERSION             0x02      Constant, 0x01 in releases 1.0 to 1.3
 ID          7:0       WINDOW              12        SISO window length
 CTRL        0         ENABLE              0         Open new frames
 CTRL        5:4       TAG                 0         Instance tag
@@ -218,6 +218,7 @@ STATUS      0         FRAME_OPEN          0         The loader has an open frame
 STATUS      1         DECODING            0         The decoder is running a frame
 STATUS      3:2       FULL_BUFFERS        0         Closed frames waiting or being decoded
 STATUS      15:8      OPENED              0         Frames opened, modulo 256
+STATUS      23:16     DROPPED             0         Open frames dropped by an own first, modulo 256
 FRAMES      31:0      COUNT               0         Frames whose last byte has left the east
                                                     edge, modulo 2^32
 ERRORS      0         RESTART             0         An own first dropped an open frame of its tag
@@ -234,6 +235,21 @@ KBLOCKS outside 4 to 16 or ITERATIONS outside 1 to 16 makes the write
 SLVERR. F1 and F2 are 11-bit fields, and the check against N waits for
 APPLY. A write of ERRORS clears each bit written 1
 once. An event in the same core cycle as the clear wins, and the bit stays 1.
+
+STATUS.DROPPED counts one for each open frame that an own first drops, in
+every row of the ownership table (section 2.1) that sets ERRORS.RESTART or
+ERRORS.RETAG, whether or not a new frame opens in its buffer. An ORPHAN
+transfer, a first that waits for a free buffer, a transfer that passes east
+and a frame lost to a core reset are not counted. The count changes at the
+end of the cycle in which the first is judged in the west register, and
+wraps from 255 to 0 with no other effect. Only the core reset clears it.
+The AXI reset and writes of ERRORS leave it unchanged.
+
+A read returns STATUS as it stood before the edge at which the read is
+taken, so a drop in the cycle that ends at that edge is not included, and
+the next read includes it. A drop in the cycle of an ERRORS clear is
+counted. A core reset in the cycle of a drop wins, and DROPPED reads 0 once
+the reset has ended.
 
 3.4 Apply
 ---------
@@ -284,6 +300,12 @@ Passing and own decoded byte in one cycle         The passing byte goes first
 Own first and open frame of the same tag          Open frame dropped, ERRORS.RESTART
 Committed-TAG first and open frame of another     Open frame dropped, ERRORS.RETAG
 tag
+Drop in the cycle in which a STATUS read is       The read returns the count before the drop, and
+taken                                             the next read includes it
+Drop in the cycle of an ERRORS clear              The drop is counted in DROPPED, and the ERRORS
+                                                  bit stays 1
+Drop with DROPPED at 255                          DROPPED wraps to 0
+Core reset in the cycle of a drop                 The reset wins, DROPPED reads 0 after the reset
 Access to STATUS, FRAMES or ERRORS during a       Waits, ready low, until the core reset ends
 core reset
 Access to other registers during a core reset     Completes normally

@@ -766,25 +766,41 @@ The own spare check measures both on the final database.
 10.3 Cost
 ---------
 
-The following table gives the estimates made for the plan, against
-release 1.2.
+The following table gives the estimates made for the plan against the
+figures of run release-1.3.
 
-========================  ===================  ==================================
-Figure                    Release 1.2          With the spares, estimate
-========================  ===================  ==================================
-Spare cells               0                    957 (90 flip-flops)
-Spare area                0                    14,849 um2
-Utilization at start      52.07%               52.55%
-Power on the workload     53.524 mW            about 54.0 mW, 0.5 mW for the
-                                               spare flip-flops' clock pins, their
-                                               leaves and stronger trunk buffers
-Longest scan chain        1,108 flip-flops     1,120, since 81 core spares spread
-                                               over 7 chains
-Insertion delay, slow     2.539 ns             within 2.7 ns, with the late
-                                               branches' trunk buffers sized up
-========================  ===================  ==================================
+========================  ===========  ======================================  ==============
+Figure                    Release 1.2  Plan's estimate                         Release 1.3
+========================  ===========  ======================================  ==============
+Spare cells               0            957 (90 flip-flops)                     957
+Spare area                0            14,849 um2                              14,849 um2
+Utilization at start      52.07%       52.55%                                  52.55%
+Power on the workload     53.524 mW    about 54.0 mW                           55.250 mW
+Longest scan chain        1,108        1,120                                   1,119
+Insertion delay, slow     2.539 ns     within 2.7 ns                           2.560 ns
+========================  ===========  ======================================  ==============
 
-The measured figures are in the run record of the release.
+The power estimate of 0.5 mW counted the spare flip-flops' clock pins,
+their leaves and stronger trunk buffers as one sum and left out the
+buffers that the tree builder adds for new sinks. The measured rise of
+1.726 mW splits by kind as in the following table, from
+``scripts/power_split.py`` on the sign-off power report of run
+release-1.3. Each row is rounded to the microwatt, so the rows add up to
+1.728 mW.
+
+=====================================  =========  ==========
+Kind                                   Change     Share
+=====================================  =========  ==========
+Clock tree, 44 more buffers for the    +0.835 mW  48%
+90 spare sinks
+Spare flip-flops and gates             +0.464 mW  27%
+Flip-flops and latches of the design   +0.207 mW  12%
+Timing and hold repair                 +0.174 mW  10%
+Planned trees, logic and clock gates   +0.048 mW  3%
+=====================================  =========  ==========
+
+An estimate of a later change's power is made the same way, by kind, and
+held to the measured split of its run.
 
 10.4 Flow
 ---------
@@ -808,11 +824,23 @@ final database by ``scripts/spare_map.tcl``.
 
 A metal-only ECO follows the specification's rule for changes. The frozen
 design's RTL and scripts stay as they are, and the change is a patch in
-``eco/`` that make applies to a copy of the RTL. The copy is synthesized as
-the design is. The registers whose next state changes, new ones included,
-are listed with the patch, and the fan-in cone of each, up to registers,
-ports, macros and clock gates, is mapped by ABC on the spare gate kinds
-alone and proved equal to the synthesized cone.
+``eco/`` that make applies to copies of the RTL and the testbench. The
+RTL copy is synthesized as the design is.
+
+The new logic is written against the release's final database as a change
+netlist. Each of its ports names a net of that database by what drives it:
+a register's output, the present ``D`` net of a changed register, or a cell
+output such as a reset-tree leaf. The base's logic is therefore kept, and
+only new terms are added to it. ABC maps the change netlist as one netlist
+with shared cells on the spare gate kinds. Both ABC mappers run, and the
+mapping that needs the fewest gates beyond those of the clusters within
+reach, then the fewest gates, is kept. Each changed register's new ``D``,
+with the base's cones of the nets that the change reads, is then proved
+equal to its ``D`` in the patched synthesis, over the registers and ports
+that both reach (``scripts/eco_cones.py``). A change may instead name its
+changed registers, whose whole cones, up to registers, ports, macros and
+clock gates, are mapped and proved the same way. The trial patch of the
+rehearsals is made so.
 
 The stage then works on the release's final database.
 
@@ -823,12 +851,16 @@ on each spare gate's output in the start database, by the kit's Via1
 enclosure and the Metal2 and cut spacing rules.
 
 1. A new register takes the free spare flip-flop of its domain nearest to
-   the register that it copies.
-2. Each cone cell takes the free spare of its kind nearest to the middle of
-   its sources and its register, leaves its ties and is wired to the cone.
-3. A changed register's ``D`` moves to its new cone. An old net that is left
+   the register that it copies or stands beside.
+2. Each mapped cell takes the free spare of its kind nearest to the median
+   place, along each axis, of its sources and the registers that it
+   serves, leaves its ties and is wired. A cell shared by several
+   registers is placed once.
+3. A changed register's ``D`` moves to its new net. An old net that is left
    without loads loses its driver too.
-4. New loads that lie beyond the reach of 300 um from their driver are
+4. A net that the change takes past Liberty's fanout limit of 8 keeps its
+   loads of the base, and its new loads go behind a spare buffer near them.
+   New loads that lie beyond the reach of 300 um from their driver are
    driven by a spare buffer near the driver, a strong one unless a plain
    one lies over 50 um nearer, where one lies within 150 um. Several such
    loads go behind a further spare buffer near them, with a spare diode

@@ -18,7 +18,8 @@ set cones [json::json2dict [read $channel]]
 close $channel
 source $::env(ECO_SETTINGS)
 
-# The cones, the copies and the rehearsal's choices come from the settings.
+# The mapped change comes from the cone step, and the new registers and the
+# rehearsal's choices from the settings.
 # New loads that lie beyond the plan's reach from their driver take spare
 # buffers and a spare diode (below), since a metal-only change can neither
 # size a driver nor add a diode. Hold on a changed register is
@@ -200,18 +201,23 @@ if {[info exists ::env(ECO_DIODE_PINS)] && [file exists $::env(ECO_DIODE_PINS)]}
 }
 
 # ------------------------------------------------------------------------------
-# Copies on spare flip-flops
+# New registers on spare flip-flops
 # ------------------------------------------------------------------------------
 
 set copies {}
 foreach {name original kind} $eco_copies {
-    set source [find_cell $original]
-    if {$source eq "NULL"} { error "no register $original to copy" }
-    lassign [centre $source] x y
+    if {[regexp {^[\d.]+ [\d.]+$} $original]} {
+        lassign $original x y
+        set source ""
+    } else {
+        set source [find_cell $original]
+        if {$source eq "NULL"} { error "no register $original to copy" }
+        lassign [centre $source] x y
+    }
     set spare [take_spare $kind $x $y [expr {$name in $eco_farthest}]]
     untie $spare
     # A reset net of the original, one that no tie cell drives, goes to the copy too.
-    set reset [[$source findITerm RESET_B] getNet]
+    set reset [expr {$source eq "" ? "NULL" : [[$source findITerm RESET_B] getNet]}]
     set tied 0
     if {$reset ne "NULL"} {
         foreach iterm [$reset getITerms] {
@@ -223,15 +229,15 @@ foreach {name original kind} $eco_copies {
         [$spare findITerm RESET_B] connect $reset
     }
     dict set copies $name $spare
-    puts "Copy of $original on [$spare getName]"
+    puts "$name beside $original on [$spare getName]"
 }
 
 # ------------------------------------------------------------------------------
-# Cones on spare gates
+# Change on spare gates
 # ------------------------------------------------------------------------------
 
-# Net of a cone input in the routed database. An input port's own net feeds
-# only its port buffer, so a new load takes the buffer's output.
+# Net of an input of the change in the routed database. An input port's own
+# net feeds only its port buffer, so a new load takes the buffer's output.
 proc boundary_net {source} {
     set block [ord::get_db_block]
     if {[dict exists $source register]} {
@@ -250,6 +256,17 @@ proc boundary_net {source} {
         set iterm [[find_cell [dict get $source macro]] findITerm [dict get $source pin]]
     } elseif {[dict exists $source gate]} {
         set iterm [[find_cell [dict get $source gate]] findITerm [dict get $source pin]]
+    } elseif {[dict exists $source driver]} {
+        set inst [find_cell [dict get $source driver]]
+        if {$inst eq "NULL"} { error "no cell [dict get $source driver] drives a net of the change" }
+        set iterm [$inst findITerm [dict get $source pin]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            error "[dict get $source driver]/[dict get $source pin] drives no net"
+        }
+    } elseif {[dict exists $source d_net]} {
+        set inst [find_cell [dict get $source d_net]]
+        if {$inst eq "NULL" || [[$inst findITerm D] getNet] eq "NULL"} { error "no D net of [dict get $source d_net]" }
+        return [[$inst findITerm D] getNet]
     } else {
         return ""
     }
@@ -278,74 +295,174 @@ proc net_centre {net} {
                  [expr {[tcl::mathfunc::min {*}$ys] / 2 + [tcl::mathfunc::max {*}$ys] / 2}]]
 }
 
-set rebuilt {}
+# Registers that take a new D
+set targets [dict create]
 foreach register [dict get $cones registers] {
     set name   [dict get $register name]
     set target [expr {[dict exists $copies $name] ? [dict get $copies $name] : [find_cell $name]}]
     if {$target eq "NULL"} { error "no register $name in the database" }
-    lassign [centre $target] target_x target_y
+    dict set targets $name $target
+}
 
-    # Boundary nets
-    set nets {}
-    dict for {key source} [dict get $register inputs] {
-        if {[dict exists $source constant]} {
-            dict set nets $key [list constant [dict get $source constant]]
+# Inputs, each read once from the base
+set nets {}
+dict for {key source} [dict get $cones inputs] {
+    if {[dict exists $source constant]} {
+        dict set nets $key [list constant [dict get $source constant]]
+    } else {
+        dict set nets $key [list net [boundary_net $source]]
+    }
+}
+
+# Places of the cells
+# Each cell's place is the median, along each axis, of the places of its
+# inputs of the base, the registers whose D it drives and the cells that it
+# reads or drives, which is where its wires are shortest. The places of
+# cells that read and drive each other settle in a few rounds. A read-data
+# term then stays by its register and the present D net, with only its new
+# input running long.
+proc median {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    return [expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2.0}]
+}
+
+set cells [dict create]
+set driver_of [dict create]
+foreach cell [dict get $cones cells] {
+    set master [[ord::get_db] findMaster [dict get $cell master]]
+    dict set cells [dict get $cell name] $cell
+    dict for {pin key} [dict get $cell pins] {
+        if {[[$master findMTerm $pin] getIoType] ne "INPUT"} { dict set driver_of $key [dict get $cell name] }
+    }
+}
+set d_of [dict create]
+foreach register [dict get $cones registers] {
+    dict lappend d_of [dict get $register d_net] [dict get $register name]
+}
+
+# Fixed points of each cell, and its neighbours among the cells
+set fixed [dict create]
+set neighbours [dict create]
+dict for {name cell} $cells {
+    set master [[ord::get_db] findMaster [dict get $cell master]]
+    dict set fixed $name {}
+    dict set neighbours $name {}
+    dict for {pin key} [dict get $cell pins] {
+        if {[string match *_const? $key]} continue
+        if {[[$master findMTerm $pin] getIoType] eq "INPUT"} {
+            if {[dict exists $driver_of $key]} {
+                dict lappend neighbours $name [dict get $driver_of $key]
+            } else {
+                lassign [dict get $nets $key] type value
+                if {$type eq "net"} { dict lappend fixed $name [net_centre $value] }
+            }
         } else {
-            dict set nets $key [list net [boundary_net $source]]
+            if {[dict exists $d_of $key]} {
+                foreach register [dict get $d_of $key] { dict lappend fixed $name [centre [dict get $targets $register]] }
+            }
+            foreach other [dict keys $cells] {
+                if {[lsearch -exact [dict values [dict get $cells $other pins]] $key] >= 0 && $other ne $name} {
+                    dict lappend neighbours $name $other
+                }
+            }
         }
     }
+}
 
-    # Cells in input order, each on the free spare of its kind nearest to
-    # the middle of its sources and the register
-    set pending [dict get $register cells]
-    while {[llength $pending]} {
-        set waiting {}
-        foreach cell $pending {
-            set master [[ord::get_db] findMaster [dict get $cell master]]
-            set ready 1
-            set xs [list $target_x]
-            set ys [list $target_y]
-            dict for {pin key} [dict get $cell pins] {
-                if {[[$master findMTerm $pin] getIoType] ne "INPUT"} continue
-                if {![dict exists $nets $key]} {
-                    set ready 0
-                    break
+set place [dict create]
+dict for {name cell} $cells {
+    set points [dict get $fixed $name]
+    if {![llength $points]} {
+        set points [lmap register [dict get $cell serves] { centre [dict get $targets $register] }]
+    }
+    dict set place $name [list [median [lmap point $points { lindex $point 0 }]] [median [lmap point $points { lindex $point 1 }]]]
+}
+for {set round 0} {$round < 8} {incr round} {
+    set next [dict create]
+    dict for {name cell} $cells {
+        set points [concat [dict get $fixed $name] [lmap other [dict get $neighbours $name] { dict get $place $other }]]
+        dict set next $name [list [median [lmap point $points { lindex $point 0 }]] [median [lmap point $points { lindex $point 1 }]]]
+    }
+    set place $next
+}
+
+# Spares for the cells
+# Over every cell and free spare of the same kind, the closest pair takes
+# first, so that a cell whose kind is scarce nearby is not left the far
+# spares by cells that could do with others.
+set pairs {}
+dict for {name cell} $cells {
+    set kind [dict get $cell kind]
+    if {![dict exists $free $kind]} { error "no free spare of kind $kind" }
+    lassign [dict get $place $name] x y
+    foreach inst [dict get $free $kind] {
+        lassign [centre $inst] sx sy
+        lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $name $inst]
+    }
+}
+set assigned [dict create]
+set taken {}
+foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance name inst
+    if {[dict exists $assigned $name] || $inst in $taken} continue
+    dict set assigned $name $inst
+    lappend taken $inst
+    set kind [dict get $cells $name kind]
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+    $inst setDoNotTouch 0
+    lappend used [list [$inst getName] $kind [format %.0f $distance]]
+}
+if {[dict size $assigned] != [dict size $cells]} {
+    error "no free spare left for [join [lmap name [dict keys $cells] { expr {[dict exists $assigned $name] ? [continue] : $name} }] {, }]"
+}
+
+# Wiring, in input order
+set pending [dict get $cones cells]
+while {[llength $pending]} {
+    set waiting {}
+    foreach cell $pending {
+        set master [[ord::get_db] findMaster [dict get $cell master]]
+        set ready 1
+        dict for {pin key} [dict get $cell pins] {
+            if {[[$master findMTerm $pin] getIoType] eq "INPUT" && ![string match *_const? $key] && ![dict exists $nets $key]} {
+                set ready 0
+            }
+        }
+        if {!$ready} {
+            lappend waiting $cell
+            continue
+        }
+        set spare [dict get $assigned [dict get $cell name]]
+        untie $spare
+        dict for {pin key} [dict get $cell pins] {
+            set iterm [$spare findITerm $pin]
+            if {[[$master findMTerm $pin] getIoType] eq "INPUT"} {
+                if {[string match *_const? $key]} {
+                    $iterm connect [cluster_tie_net $spare [string index $key end]]
+                    continue
                 }
                 lassign [dict get $nets $key] type value
-                if {$type eq "net"} {
-                    lassign [net_centre $value] x y
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
-            if {!$ready} {
-                lappend waiting $cell
-                continue
-            }
-            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-            set spare [take_spare [dict get $cell kind] $x $y]
-            untie $spare
-            dict for {pin key} [dict get $cell pins] {
-                set iterm [$spare findITerm $pin]
-                if {[[$master findMTerm $pin] getIoType] eq "INPUT"} {
-                    lassign [dict get $nets $key] type value
-                    $iterm connect [expr {$type eq "net" ? $value : [cluster_tie_net $spare $value]}]
-                } else {
-                    set net [odb::dbNet_create [ord::get_db_block] "[$spare getName]_$pin"]
-                    $iterm connect $net
-                    dict set nets $key [list net $net]
-                }
+                $iterm connect [expr {$type eq "net" ? $value : [cluster_tie_net $spare $value]}]
+            } else {
+                set net [odb::dbNet_create [ord::get_db_block] "[$spare getName]_$pin"]
+                $iterm connect $net
+                dict set nets $key [list net $net]
             }
         }
-        if {[llength $waiting] == [llength $pending]} { error "cone of $name has cells without a source" }
-        set pending $waiting
     }
+    if {[llength $waiting] == [llength $pending]} { error "the change has cells without a source" }
+    set pending $waiting
+}
 
-    # The register takes the new cone. An old D net without loads loses its
-    # driver too, so that no net is left driven and unread.
+# Each register takes its new D. An old D net without loads loses its
+# driver too, so that no net is left driven and unread.
+set rebuilt {}
+foreach register [dict get $cones registers] {
+    set name   [dict get $register name]
+    set target [dict get $targets $name]
     lassign [dict get $nets [dict get $register d_net]] type d_net
-    if {$type ne "net"} { error "cone of $name ends on a constant" }
+    if {$type ne "net"} { error "the new D of $name is a constant" }
     set d [$target findITerm D]
     set old [$d getNet]
     $d disconnect
@@ -355,7 +472,8 @@ foreach register [dict get $cones registers] {
         odb::dbNet_destroy $old
     }
     dict set rebuilt $name $target
-    puts "Cone of $name: [llength [dict get $register cells]] spare gates into [$target getName]"
+    set served [llength [lmap cell [dict get $cones cells] { expr {$name in [dict get $cell serves] ? 1 : [continue]} }]]
+    puts "New D of $name: $served spare gates into [$target getName]"
 }
 
 # ------------------------------------------------------------------------------
@@ -440,6 +558,60 @@ proc buffer_loads {buffer net loads} {
     }
     return $output
 }
+
+# Fanout
+# A net of the base that the change would take past Liberty's fanout limit
+# keeps its loads of the base, and its new loads go behind spare buffers
+# near them, eight to a buffer. A leaf of the reset trees is the usual
+# case. A new net over the limit moves its loads farthest from the driver
+# behind a spare buffer near them, as many as bring it to the limit.
+set max_fanout 8
+
+proc input_count {net} {
+    return [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+}
+
+proc buffer_group {net loads} {
+    set xs 0.0
+    set ys 0.0
+    foreach iterm $loads {
+        lassign [centre [$iterm getInst]] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set buffer [nearest_buffer [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]]
+    buffer_loads $buffer $net $loads
+    return $buffer
+}
+
+set fanned {}
+foreach name [changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [tie_level $net] ne "" || [input_count $net] <= $max_fanout} continue
+    lassign [new_loads $net] span far driver loads
+    set base_net [dict exists $start_nets $name]
+    set buffers {}
+    if {$base_net} {
+        set loads [lsort -command {apply {{a b} {
+            expr {[lindex [centre [$a getInst]] 0] < [lindex [centre [$b getInst]] 0] ? -1 : 1}
+        }}} $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
+            lappend buffers [buffer_group $net [lrange $loads $first [expr {$first + $max_fanout - 1}]]]
+        }
+    } else {
+        lassign [centre [$driver getInst]] dx dy
+        set loads [lsort -real -decreasing -index 0 [lmap iterm $loads {
+            lassign [centre [$iterm getInst]] x y
+            list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm
+        }]]
+        set count [expr {[input_count $net] - $max_fanout + 1}]
+        if {$count > $max_fanout} { error "$name has [input_count $net] loads, more than one buffer can take" }
+        lappend buffers [buffer_group $net [lmap entry [lrange $loads 0 [expr {$count - 1}]] { lindex $entry 1 }]]
+    }
+    if {[input_count $net] > $max_fanout} { error "$name keeps [input_count $net] loads with its new ones buffered" }
+    lappend fanned "$name: [llength $buffers] spare buffers ([join [lmap buffer $buffers { $buffer getName }] {, }])"
+}
+puts "Nets over the fanout limit: [llength $fanned]\n[join $fanned \n]"
 
 set strengthened {}
 foreach name [changed_nets] {

@@ -4,7 +4,6 @@
 # ==============================================================================
 
 include  = "signoff/hccc_decoder.limits.toml"
-design   = "design.json"
 patience = 4
 
 # s_axi_aclk is clk divided by two at the top, rising edges aligned

@@ -4,10 +4,14 @@
 # ==============================================================================
 
 include = "signoff/hccc_decoder.common.toml"
-name    = "hccc_decoder_eco"
+name    = "hccc_decoder_eco$variant"
 
-# The ECO's netlist is compared with the patched RTL's synthesis, and its
-# layout with the final database of the build that it starts from.
+# The bench, coverage and mutants run on the patched copies of the RTL and
+# the bench that make eco-sources writes, the ECO's netlist is compared
+# with the patched RTL's synthesis, and its layout with the final database
+# of the build that it starts from.
+design  = "build/eco_metal/design.json"
+
 [files]
 synth = "build/eco_metal/hccc_decoder.synth.v"
 odb   = "build/eco_metal/final/hccc_decoder.odb"
