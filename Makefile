@@ -566,7 +566,7 @@ $(METAL_DESIGN): $(METAL_STAMPS)/sources.sha
 
 eco-synth: $(METAL_SYNTH)
 
-$(METAL_STAMPS)/synth.sha: $(METAL_DESIGN) flow/config.mk flow/synth.tcl $(SDC) $(SLOW_LIBS)
+$(METAL_STAMPS)/synth.sha: $(METAL_DESIGN) $(RTL) $(METAL_PATCH) flow/config.mk flow/synth.tcl $(SDC) $(SLOW_LIBS)
 
 define metal_synth_recipe
 	rm -rf $(METAL_DIR)/orfs

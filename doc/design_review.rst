@@ -26,8 +26,13 @@ the command's power rules. E1 to E5 came from a review of the plan for
 release 1.3, the spare cells and the metal-only ECO, against the same
 documents, the records of release 1.2 and the command's rules for spares,
 ECOs and the frozen check, and G1 to G3 from the review of release 1.2
-itself. Every finding below held for the plan, and the specification carries
-its fix unless the fix is given as open. The bench runs are named as in the
+itself. M1 to M5 came from a review of the plan for release 1.4, the
+dropped-frame count made as a metal-only ECO, against the requirements, the
+specification's spare and ECO sections, the records of release 1.3, the ECO
+stage's scripts, the sign-off configurations and the spare map, and H1 to
+H5 from the review of release 1.3 itself. Every finding below held for the
+plan, and the specification carries its fix unless the fix is given as
+open. The bench runs are named as in the
 testbench's run list.
 
 .. list-table::
@@ -537,6 +542,109 @@ testbench's run list.
      - Both, and the new spare picture, share ``scripts/layout_picture.py``.
        Their pictures are byte-equal before and after.
      - The pictures of run spare-trial
+
+   * - M1
+     - The stage mapped each changed register's whole cone in its own run,
+       so the ten read-data bits and eight DROPPED bits each carried their
+       own decode and reset terms, about 230 gates against 45 in the south
+       clusters.
+     - High
+     - The change is written against the base's nets as one change netlist,
+       whose ports name nets by their driver pins, and each register's new
+       D is proved equal to the patched synthesis with the base's cones
+       included. ABC's mapping of it (50 gates) spread over nine clusters,
+       since each cluster holds one gate of each complex kind, so the
+       release's netlist instantiates the spare kinds by cluster (54 gates
+       in clusters 01, 02, 03, 07 and 08).
+     - The cone step's 18 proofs, and the trial runs dropped-1 to dropped-3
+       (record of release 1.4's trial). Rehearsal-6 ran the extended stage
+       on the trial patch: 125 spares and 180 nets, against rehearsal-5's
+       114 and 165
+
+   * - M2
+     - Counting a RETAG drop from first principles loads ``cfg_tag``, which
+       starts the worst setup path.
+     - High
+     - The drop event is the loader's first take with a frame open. The
+       first take's driver lies on the worst path, so the change reads it
+       at ``hold5065/X``, a hold delay cell on its way to the loader, and no
+       configuration register gains a load.
+     - The ECO's timing on run dropped-3, with H1's path listed apart
+
+   * - M3
+     - The delay cells within 300 um of the read-data registers cover about
+       half of the new ``clk`` to ``s_axi_aclk`` paths.
+     - Medium
+     - Delay cells are counted as a kind in the plan (specification, section
+       11.1). The eight paths took one or two each on placement estimates.
+     - Hold at fast in the ECO's sign-off
+
+   * - M4
+     - The ECO's sign-off judged the patched layout against release 1.3's
+       RTL and bench.
+     - High
+     - Each configuration names its own design file. The ECO's names the
+       patched copies that ``make eco-sources`` writes, the four-state
+       check takes the patch, and the ECO's configuration carries the
+       variant for the 120 MHz grade.
+     - The ECO's bench, coverage (100% of lines, 98.7% of branches) and
+       mutants on the patched sources, and the cross-checks: the patched
+       bench fails on release 1.3's RTL at ID and DROPPED, and release
+       1.3's bench fails on the patched RTL only at its ID and STATUS reads
+
+   * - M5
+     - The release run does not fit a session.
+     - Medium
+     - The trial runs in a session of its own and keeps its build, and the
+       release run follows in the next.
+     - The record of release 1.4's trial
+
+   * - H1
+     - The worst setup path, from ``cfg_tag[1]`` to the enable of clock gate
+       ``_56921_``, has +0.081 ns and was not classified.
+     - Medium
+     - Classified in the record of release 1.4's trial: a configuration
+       register of ``s_axi_aclk``, launched 1.012 ns after the gate's clock
+       pin, through the tag compare, the first take and the loader's store
+       to the gate's enable, with three hold delay cells (2.096 ns) that
+       hold repair put on it against the AXI clock's source latency at fast.
+     - Run base-1.3's timing, and the ECO's timing with the new paths apart
+
+   * - H2
+     - The spare plan estimated 0.5 mW and measured 1.726 mW.
+     - Low
+     - The specification's cost table takes the measured split (section
+       10.3), and an estimate is made the same way.
+     - Run release-1.3's power split
+
+   * - H3
+     - The rehearsal's verdict failed on its mutants for want of a pending
+       row.
+     - Low
+     - The locked list allows ``hccc_decoder_eco:*``, and the ECO's
+       configuration lists its mutants row with its figure.
+     - ``signoff lock`` and the ECO's verdict
+
+   * - H4
+     - The stage stamps hashed each stage's inputs but not its recipe.
+     - Medium
+     - Each stamp also hashes its stage's command: the recipe as written and
+       the macros and settings that it names.
+     - A recipe's edit and a change of ``THREADS`` reran synthesis and
+       nothing else; run base-1.3 rebuilt release 1.3's final DEF, GDS and
+       views byte for byte
+
+   * - H5
+     - The pass-through rule of R31 can be read two ways: exactly 2 cycles
+       whenever the east side is ready, or only when nothing accepted
+       earlier is still queued.
+     - Low
+     - The interface document (section 1.3) gives the bench's reading:
+       exactly 2 cycles when the east side was ready in both cycles after
+       acceptance and everything accepted earlier had left, never earlier,
+       and a held own byte leaves ahead of a passing byte accepted in the
+       cycle in which it was held.
+     - Bench run ``passthrough`` and the own pass-through check
 
 2 Not adopted
 =============

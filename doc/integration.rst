@@ -423,7 +423,7 @@ macro's own router out of the notch and is not carried into the LEF.
 
 The macro holds 957 spare cells in 27 clusters (specification, section
 10), listed with their cell, place, clock and tie cells in
-``views/hccc_decoder_spares.csv``. A change to the macro after the chip's
+``views/release_1_3/hccc_decoder_spares.csv``. A change to the macro after the chip's
 base layers are fixed is made on them with metal and via masks alone, by
 the project's ECO stage on the released database (``make eco-metal`` and
 ``make eco-signoff``, with the patch, its changed registers and its
@@ -456,6 +456,25 @@ models, and checks again the following.
 The LEF stays release 1.0's, since the outline, pins, notch and supply
 straps do not change, so the top's floorplan, power grid and routing to
 the macro stand as they are.
+
+9.1 Release 1.4
+---------------
+
+Release 1.4 is release 1.3's layout with a count of dropped frames in
+STATUS.DROPPED and ID.VERSION at 0x02 (interface document, section 3),
+made as a metal-only change on 64 spares and the spares' buffers, delay
+cells and diodes. Software that reads VERSION 0x02 can read DROPPED, which
+counts each open frame that an own first drops and changes one cycle after
+the drop. Releases 1.0 to 1.3 read VERSION 0x01 and STATUS bits 23:16 as 0.
+
+The top takes the new GDS, netlist, SPEF and Liberty models, and the LEF
+stays release 1.0's. In the trial of the change (run dropped-4), the
+masks that changed are Metal1 to Metal5 and TopMetal1 with their vias,
+since two nets that the change routed again, a spare flip-flop's scan link
+and a held net at a pin of the base, had wires on Metal5 and TopMetal1,
+which their new routes on Metal1 to Metal4 replace. Every mask below
+Metal1 stays release 1.3's. The figures of both grades come from the
+release run.
 
 10 Not signed off
 =================

@@ -4,9 +4,9 @@
    Ports and registers of the HCCC decoder macro
    ==========================================================================
 
-==========================================
+===========================================
 HCCC Decoder Macro: Interface Specification
-==========================================
+===========================================
 
 1 Ports
 =======
@@ -103,11 +103,17 @@ tag.
 ----------------
 
 An LLR transfer that is not for this instance, and every decoded byte that
-arrives from the west, leave the east edge exactly 2 cycles after they are
-accepted at the west edge when the east side is ready, in the same order and
-unchanged. The figure is the same in every instance. The decoded chain gives
-a passing byte priority over a byte of its own in the same cycle. Own bytes
-of one frame leave in order, and they may be interleaved with passing bytes.
+arrives from the west, leave the east edge in the same order and unchanged,
+never earlier than 2 cycles after they are accepted at the west edge. A
+transfer leaves exactly 2 cycles after its acceptance when the east side was
+ready in both of the cycles that follow it and every transfer accepted
+before it had already left. The figure is the same in every instance. The
+decoded chain gives a passing byte priority over a byte of its own in the
+same cycle, with one exception: when the east port held an own byte
+(``dec_out_valid`` 1 and ``dec_out_ready`` 0) in the cycle in which a
+passing byte was accepted, that own byte leaves first, and the passing
+byte follows it. Own bytes of one frame leave in order, and they may be
+interleaved with passing bytes.
 
 2 Frames
 ========
@@ -240,16 +246,20 @@ STATUS.DROPPED counts one for each open frame that an own first drops, in
 every row of the ownership table (section 2.1) that sets ERRORS.RESTART or
 ERRORS.RETAG, whether or not a new frame opens in its buffer. An ORPHAN
 transfer, a first that waits for a free buffer, a transfer that passes east
-and a frame lost to a core reset are not counted. The count changes at the
-end of the cycle in which the first is judged in the west register, and
-wraps from 255 to 0 with no other effect. Only the core reset clears it.
-The AXI reset and writes of ERRORS leave it unchanged.
+and a frame lost to a core reset are not counted. The drop is registered
+before it is counted, so the count changes at the end of the cycle after the
+one in which the first is judged in the west register. That is one cycle
+after OPENED counts a frame that the same first opens. The count wraps from
+255 to 0 with no other effect. Only the core reset clears it. The AXI reset
+and writes of ERRORS leave it unchanged.
 
 A read returns STATUS as it stood before the edge at which the read is
-taken, so a drop in the cycle that ends at that edge is not included, and
-the next read includes it. A drop in the cycle of an ERRORS clear is
-counted. A core reset in the cycle of a drop wins, and DROPPED reads 0 once
-the reset has ended.
+taken. A read taken at the end of the cycle in which the first is judged, or
+at the end of the next cycle, therefore returns the count without the drop,
+and the next read includes it. A drop in the cycle of an ERRORS clear is
+counted. A core reset that takes effect in the cycle of a drop, or in the
+next cycle while the drop waits to be counted, wins over it. DROPPED reads 0
+once the reset has ended.
 
 3.4 Apply
 ---------
@@ -301,11 +311,12 @@ Own first and open frame of the same tag          Open frame dropped, ERRORS.RES
 Committed-TAG first and open frame of another     Open frame dropped, ERRORS.RETAG
 tag
 Drop in the cycle in which a STATUS read is       The read returns the count before the drop, and
-taken                                             the next read includes it
-Drop in the cycle of an ERRORS clear              The drop is counted in DROPPED, and the ERRORS
-                                                  bit stays 1
-Drop with DROPPED at 255                          DROPPED wraps to 0
-Core reset in the cycle of a drop                 The reset wins, DROPPED reads 0 after the reset
+taken, or in the cycle before                     the next read includes it
+Drop in the cycle of an ERRORS clear              The ERRORS bit stays 1, and DROPPED counts the
+                                                  drop at the end of the next cycle
+Drop with DROPPED at 255                          DROPPED wraps to 0 at the end of the next cycle
+Core reset in the cycle of a drop or in the       The reset wins, and DROPPED reads 0 after the
+cycle after it                                    reset
 Access to STATUS, FRAMES or ERRORS during a       Waits, ready low, until the core reset ends
 core reset
 Access to other registers during a core reset     Completes normally

@@ -815,7 +815,7 @@ like any other. The ECO stage never sizes a spare. The flow's tie passes
 (``share_ties`` at placement and ``regroup_ties`` at the clock-tree stage)
 skip the spares' ties, since they rewire every tie load.
 
-The spare map (``views/hccc_decoder_spares.csv``) gives each spare's name,
+The spare map (``views/release_1_3/hccc_decoder_spares.csv``) gives each spare's name,
 cell, place, clock domain, tie cells and state. It is written from the
 final database by ``scripts/spare_map.tcl``.
 
@@ -897,3 +897,100 @@ The ECO is signed off by the whole sign-off with the same limits, under
 ``signoff/hccc_decoder_eco.toml``, whose ``[frozen]`` table holds the
 base layers, clock trees, pins and outline of the start database, and by
 the own checks on the ECO's database and views.
+
+11.1 Dropped-frame count
+------------------------
+
+Release 1.4 adds STATUS.DROPPED and reads ID.VERSION as 0x02 (interface
+document, section 3), by a metal-only change on release 1.3's final
+database. The RTL patch is ``eco/dropped_rtl.patch``, and the change
+netlist ``eco/dropped_change.v``. The plan below was made from release
+1.3's final database and the cone step, before the change was wired, and
+the trial's record gives how it was reached.
+
+The patched synthesis changes the next state of the following registers.
+
+=============================  ========================================  =======================================
+Register                       Change                                    Nets of the base read
+=============================  ========================================  =======================================
+``u_axi_regs.status_drop``     New, the drop event of the cycle before   First take (``hold5065/X``),
+                                                                         ``frame_open``, core reset leaf
+                                                                         ``reset_tree_139``
+``u_axi_regs.dropped[7:0]``    New, counts the registered drop events,   The same reset leaf
+                               cleared by the core reset
+``s_axi_rdata[23:16]``         Take DROPPED on a STATUS read             Present D, ``s_axi_arready``,
+                                                                         the STATUS decode (``_39087_/Y``),
+                                                                         AXI reset leaf ``net_tree_1604``
+``s_axi_rdata[9:8]``           Read 1 and 0 on an ID read                Present D, ``s_axi_arready``,
+                                                                         ``read_index[2:0]``, the high-index
+                                                                         decode (``_38967_/Y``), the AXI
+                                                                         reset leaf
+=============================  ========================================  =======================================
+
+The drop event is the loader's first take with a frame open, the term
+from which the base forms both ERRORS events after the tag compare, so no
+configuration register of ``s_axi_aclk`` gains a load. The first take is
+driven by ``_50563_`` (``sg13g2_nor2_1``, five loads), which lies on the
+base's worst setup path (H1 of the design review) and arrives there at
+6.185 ns at the slow corner. The change reads it at the output of
+``hold5065``, a hold delay cell that carries it on to the loader with
+2.630 ns of setup slack, so that the worst path gains no load. It then
+arrives at about 7.0 ns, too late to cross a count spread over several
+clusters in the same cycle, so it is registered in ``status_drop`` first,
+as the other STATUS fields are registered copies of the core's state.
+DROPPED therefore changes one cycle after the drop.
+
+ABC maps the count and the reads as 50 gates, but 6 of them
+multiplexers, 6 AOI and 6 three-input NAND gates, and each cluster holds
+one gate of each such kind, so its mapping spreads over nine clusters,
+and no choice of the kinds that it may use fits fewer. The change netlist
+therefore instantiates the spare kinds and pins each gate to a cluster,
+as the following table gives. The cone step takes such a netlist as it is
+and proves it as any other.
+
+=======  ==============================  ===========================================
+Cluster  Place, um                       Gates
+=======  ==============================  ===========================================
+01       773 by 144                      STATUS bits 16 to 18 (5)
+02       1,056 by 144                    STATUS select and bits 19 to 21, count
+                                         bits 4 and 5 (14)
+03       1,339 by 144                    STATUS bits 22 and 23, ID select and
+                                         VERSION, count bit 6 (12)
+07       1,056 by 416                    Drop event, count bits 0, 1 and 7 (12)
+08       1,358 by 416                    Count bits 2 and 3 and the terms of the
+                                         bits below bit 4 (12)
+=======  ==============================  ===========================================
+
+Every kind stays within the cluster's count. The count's carry into each
+bit is the registered drop ANDed with the bits below, so that the drop
+reaches every bit in at most four gates. Bit 7 uses a multiplexer for its
+XOR, and eight AOI and OAI gates have tied inputs, six of them standing in
+for NOR gates and two ``sg13g2_a22oi_1`` for ``sg13g2_a21oi_1``. The STATUS bits OR the count's bit into the present D, which is
+0 on a STATUS read, so that no select is inverted.
+
+The new paths and their estimates on the base's timing are:
+
+- The drop event into ``status_drop``, ``clk`` to ``clk``: about +1.5 ns
+  at slow, after 250 um of wire and two gates.
+- The count, ``clk`` to ``clk`` from its own registers: about +3 ns.
+- DROPPED to ``s_axi_rdata[23:16]``, ``clk`` to ``s_axi_aclk``, with 8.0
+  ns from a core edge to the next AXI edge: about +1 ns after up to 450 um
+  of wire. At fast, the AXI clock's source latency needs about 0.5 ns of
+  data delay, one or two spare delay cells on each of the eight paths
+  (8 to 16, against 12 in clusters 01 to 03 and 07).
+- The read selects to ``s_axi_rdata[23:16]`` and ``s_axi_rdata[9:8]``,
+  ``s_axi_aclk`` to ``s_axi_aclk``, with 16.0 ns.
+
+The core reset leaf ``reset_tree_139`` drives four loads, so its nine new
+loads go behind spare buffers. The spares used are estimated at about 90
+to 110: the 55 gates, 9 flip-flops, the delay cells, and buffers and
+diodes for the long nets, most of them the count's outputs to the STATUS
+bits in clusters 01 to 03. The spare flip-flops are sinks of the clock
+tree from the start, so the change adds no clock load. The workload drops
+no frame, so the count does not toggle there, and the change's power is
+estimated at under 0.05 mW, the wires of the STATUS and ID reads. The
+gates exposed to the antenna rule are those on the long nets, each with
+its driver's diffusion once Metal3 or Metal4 is made. The spares used,
+the longest new connection, the new paths' slack, the power and the gates
+over the antenna ratio after each pass are measured in the trial's
+record.

@@ -1,14 +1,15 @@
 --- a/rtl/hccc_axi_regs.v
 +++ b/rtl/hccc_axi_regs.v
-@@ -98,6 +98,7 @@
+@@ -98,6 +98,8 @@
      reg        status_decoding;
      reg [1:0]  status_full_buffers;
      reg [7:0]  opened;
 +    reg [7:0]  dropped;
++    reg        status_drop;
      reg [31:0] frames;
      reg [2:0]  errors;
      reg        clear_seen;
-@@ -287,13 +288,13 @@
+@@ -287,13 +289,13 @@
      always @(*) begin
          read_mapped = 1'b1;
          case (read_index)
@@ -24,19 +25,21 @@
              FRAMES:  read_value = frames;
              ERRORS:  read_value = {29'd0, errors};
              default: begin
-@@ -327,6 +328,7 @@
+@@ -327,13 +329,18 @@
              status_decoding     <= 1'b0;
              status_full_buffers <= 2'd0;
              opened              <= 8'd0;
 +            dropped             <= 8'd0;
++            status_drop         <= 1'b0;
              frames              <= 32'd0;
          end else begin
              status_frame_open   <= frame_open;
-@@ -334,6 +336,8 @@
+             status_decoding     <= decoding;
              status_full_buffers <= full_buffers;
++            status_drop         <= error_restart | error_retag;
              if (frame_opened)
                  opened <= opened + 8'd1;
-+            if (error_restart | error_retag)
++            if (status_drop)
 +                dropped <= dropped + 8'd1;
              if (frame_done)
                  frames <= frames + 32'd1;

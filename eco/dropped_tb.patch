@@ -59,19 +59,21 @@
          same_cycle_rw(ADDR_FRAMES, 32'h0, 32'(frames_model));
          reg_read(ADDR_CTRL, data);
          reg_read(ADDR_FRAME, data);
-@@ -1932,6 +1934,11 @@
+@@ -1932,6 +1934,13 @@
          longint      event_t;
          logic [31:0] data;
          llr_item_t   item;
 +        longint      accept;
 +        logic [1:0]  resp;
 +        bit          aborted;
-+        bit          counted;
++        bit          opened_counted;
++        bit          dropped_counted;
++        logic [31:0] expected;
 +        int          restarts;
  
          load_case(K256_I1);
          load_case(K256_I16);
-@@ -1950,12 +1957,14 @@
+@@ -1950,12 +1959,14 @@
          expect_counters(ERR_ORPHAN);
          same_cycle_rw(ADDR_ERRORS, {29'd0, ERR_ORPHAN}, {29'd0, ERR_ORPHAN});
          expect_counters(0);
@@ -86,7 +88,7 @@
          wait_frames(1);
          opened_model = 2;
          expect_idle("after a restarted frame");
-@@ -1975,6 +1984,7 @@
+@@ -1975,6 +1986,7 @@
          reg_write(ADDR_CTRL, {26'd0, 2'd1, 4'd1});
          apply(OKAY);
          send_frame(K256_I1, 2'd1);
@@ -94,7 +96,7 @@
          for (int x = 100; x < case_k[K256_I1]; x++)
              llr_q.push_back(llr_item(case_llr[K256_I1][x], 0, 2'd2, 1));
          wait_frames(2);
-@@ -1985,6 +1995,26 @@
+@@ -1985,6 +1997,26 @@
          reg_write(ADDR_ERRORS, 32'h7);
          expect_counters(0);
  
@@ -121,14 +123,15 @@
          // clear against an ORPHAN event
          foreach (results[i])
              results[i] = -1;
-@@ -2032,6 +2062,93 @@
+@@ -2032,6 +2064,95 @@
          reg_write(ADDR_ERRORS, 32'h7);
          expect_counters(0);
  
 +        // drop against a STATUS read
 +        // A first accepted in cycle t drops the open frame from the west
-+        // register in cycle t + 1. A read that takes its value at the end of
-+        // that cycle returns the count without the drop.
++        // register in cycle t + 1, and the frame that it opens is counted at
++        // the end of that cycle. The drop is registered before it is counted,
++        // so DROPPED changes one cycle later, at the end of cycle t + 2.
 +        llr_q.push_back(own_item(K256_I1, 0, 2'd1));
 +        drain();
 +        opened_model++;
@@ -144,12 +147,13 @@
 +                axi_r(data, resp, aborted);
 +                axi_start_cycle = 0;
 +                wait_llr_sent();
-+                offset  = int'(llr_last_t - accept);
-+                counted = offset < -1;
-+                text    = {text, $sformatf(" %0d:%0d", offset, data[23:16] == 8'(dropped_model + 1))};
-+                if (resp != OKAY || data != status_word(1, 0, 0, opened_model + counted, dropped_model + counted))
-+                    fail($sformatf("STATUS read %0d cycles from a drop returned %08h/%0d, expected %08h", offset, data, resp,
-+                                   status_word(1, 0, 0, opened_model + counted, dropped_model + counted)));
++                offset          = int'(llr_last_t - accept);
++                opened_counted  = offset < -1;
++                dropped_counted = offset < -2;
++                expected        = status_word(1, 0, 0, opened_model + opened_counted, dropped_model + dropped_counted);
++                text            = {text, $sformatf(" %0d:%0d", offset, data[23:16] == 8'(dropped_model + 1))};
++                if (resp != OKAY || data != expected)
++                    fail($sformatf("STATUS read %0d cycles from a drop returned %08h/%0d, expected %08h", offset, data, resp, expected));
 +                opened_model++;
 +                dropped_model++;
 +                expect_status(1, 0, 0, "after a drop beside a STATUS read");
@@ -215,7 +219,7 @@
          // own first waiting, buffers full
          reg_write(ADDR_CTRL, {26'd0, 2'd2, 4'd1});
          apply(OKAY);
-@@ -2079,12 +2196,37 @@
+@@ -2079,12 +2200,37 @@
          expect_idle("after frames back to back");
          expect_counters(0);
  
@@ -253,7 +257,7 @@
          expect_status(1, 0, 0, "after 250 restarts");
          for (int i = 0; i < 50; i++)
              llr_q.push_back(own_item(K256_I1, 0, 2'd2));
-@@ -2092,6 +2234,7 @@
+@@ -2092,6 +2238,7 @@
          expect_frame(K256_I1, 2'd2);
          wait_frames(own_done + 1);
          opened_model += 50;
@@ -261,7 +265,7 @@
          drain();
          expect_idle("after 300 restarts");
          expect_counters(ERR_RESTART);
-@@ -2121,6 +2264,10 @@
+@@ -2121,6 +2268,10 @@
          ready_percent      = 70;
          traffic_stop   = 0;
          if (frame_traffic) begin
@@ -272,7 +276,7 @@
              base = own_accepted;
              send_mixed(K256_I1, 2'd1, 100);
              if (n % 4 < 2)
-@@ -2219,6 +2366,12 @@
+@@ -2219,6 +2370,12 @@
          dec_ready_mode = READY_ALWAYS;
          drain();
  
@@ -285,7 +289,7 @@
          expect_idle(core ? "after a core reset" : "after an AXI reset");
          expect_counters(0);
          if (axi)
-@@ -2234,7 +2387,11 @@
+@@ -2234,7 +2391,11 @@
      endtask
  
      task automatic run_resets();
@@ -298,12 +302,16 @@
          load_case(K256_I1);
          strict_llr = 0;
          configure(K256_I1, 2'd1, 1);
-@@ -2245,6 +2402,31 @@
+@@ -2245,6 +2406,35 @@
                      reset_event(kind, parity, traffic == 0, n);
                      n++;
                  end
 +
 +        // core reset against a drop
++        // The core reset acts inside the macro 2 cycles after its pin falls.
++        // A first accepted at offset 1 is judged in the reset's first cycle,
++        // and the drop of one accepted at offset 0 is still waiting to be
++        // counted in that cycle.
 +        text = "";
 +        for (int k = -4; k <= 4; k++) begin
 +            llr_q.push_back(own_item(K256_I1, 0, 2'd1));

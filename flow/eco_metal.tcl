@@ -209,6 +209,11 @@ foreach {name original kind} $eco_copies {
     if {[regexp {^[\d.]+ [\d.]+$} $original]} {
         lassign $original x y
         set source ""
+    } elseif {[regexp {^cluster (\d\d)$} $original -> cluster]} {
+        set members [lmap inst [dict get $free $kind] { expr {[string match "*_${cluster}_*" [$inst getName]] ? $inst : [continue]} }]
+        if {![llength $members]} { error "no free $kind spare in cluster $cluster for $name" }
+        lassign [centre [lindex $members 0]] x y
+        set source ""
     } else {
         set source [find_cell $original]
         if {$source eq "NULL"} { error "no register $original to copy" }
@@ -391,12 +396,26 @@ for {set round 0} {$round < 8} {incr round} {
 # Over every cell and free spare of the same kind, the closest pair takes
 # first, so that a cell whose kind is scarce nearby is not left the far
 # spares by cells that could do with others.
+# A gate that the change netlist pins to a cluster takes a spare there. If
+# that cluster has none of its kind left, as when an earlier pass left its
+# spare out, it takes the nearest elsewhere, and the log names it.
 set pairs {}
+set unpinned {}
 dict for {name cell} $cells {
     set kind [dict get $cell kind]
     if {![dict exists $free $kind]} { error "no free spare of kind $kind" }
+    set cluster ""
+    if {[dict exists $cell cluster]} { set cluster [dict get $cell cluster] }
+    set members [dict get $free $kind]
+    if {$cluster ne ""} {
+        set members [lmap inst $members { expr {[string match "*_${cluster}_*" [$inst getName]] ? $inst : [continue]} }]
+        if {![llength $members]} {
+            set members [dict get $free $kind]
+            lappend unpinned "$name ($kind): none free in cluster $cluster"
+        }
+    }
     lassign [dict get $place $name] x y
-    foreach inst [dict get $free $kind] {
+    foreach inst $members {
         lassign [centre $inst] sx sy
         lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $name $inst]
     }
@@ -413,9 +432,14 @@ foreach pair [lsort -real -index 0 $pairs] {
     $inst setDoNotTouch 0
     lappend used [list [$inst getName] $kind [format %.0f $distance]]
 }
-if {[dict size $assigned] != [dict size $cells]} {
-    error "no free spare left for [join [lmap name [dict keys $cells] { expr {[dict exists $assigned $name] ? [continue] : $name} }] {, }]"
+dict for {name cell} $cells {
+    if {[dict exists $assigned $name]} continue
+    lassign [dict get $place $name] x y
+    set inst [take_spare [dict get $cell kind] $x $y]
+    dict set assigned $name $inst
+    lappend unpinned "$name ([dict get $cell kind]): its cluster's spares taken, [$inst getName] instead"
 }
+puts "Gates placed outside their cluster: [llength $unpinned]\n[join $unpinned \n]"
 
 # Wiring, in input order
 set pending [dict get $cones cells]
@@ -523,7 +547,9 @@ proc changed_nets {} {
 # buffer near them, which drives them over short wires, so that the long
 # wire ends at that buffer's input alone, with a spare diode beside it: the
 # diode is taken nearest to the far loads, and the far buffer nearest to
-# the diode. A single far load takes no diode here. The change runs through
+# the diode. Far loads that lie over 150 um from their middle, in different
+# directions, and a single far load take no far buffer or diode here,
+# since one buffer between them would stretch a wire to each. The change runs through
 # few clusters, and a diode at every far load used up their diodes in the
 # second rehearsal, so that the gates that the antenna check then named had
 # none left nearby; those gates take theirs in the antenna passes instead.
@@ -638,7 +664,12 @@ foreach name [changed_nets] {
     if {$near ne ""} { set long [buffer_loads $near $net $far_loads] }
     set far_buffer ""
     set diode ""
-    if {[llength $far_loads] > 1} {
+    set spread 0.0
+    foreach iterm $far_loads {
+        lassign [centre [$iterm getInst]] x y
+        set spread [expr {max($spread, abs($x - $fx) + abs($y - $fy))}]
+    }
+    if {[llength $far_loads] > 1 && $spread <= $near_reach} {
         set diode [take_spare diode $fx $fy]
         untie $diode
         [$diode findITerm A] connect $long

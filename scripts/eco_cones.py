@@ -6,6 +6,7 @@
 
 import argparse
 import collections
+import itertools
 import json
 import os
 import re
@@ -649,20 +650,18 @@ models = os.path.join(options.work, "models.lib")
 
 
 def map_module(number, source, top, kinds, supply=None):
-    subset  = os.path.join(options.work, f"spares_{number}.lib")
     mapped  = os.path.join(options.work, f"mapped_{number}.json")
     script  = os.path.join(options.work, f"map_{number}.ys")
-    masters = {spare_master[kind] for kind in kinds}
+    runs    = [0]
 
     # ABC's default mapper stops on a library without a buffer, so such a
-    # set goes through the classic area mapper twice instead. With the
-    # clusters in reach given, both mappers run, and the mapping that lacks
-    # the fewest spares, then has the fewest gates, is kept.
-    area_only = not {"buffer", "strong_buffer"} & set(kinds)
-    trials    = [True, False] if supply and not area_only else [area_only]
-    write_library(subset, masters)
-    best = None
-    for attempt, area in enumerate(trials, 1):
+    # set goes through the classic area mapper twice instead. Yosys caches
+    # a Liberty file's conversion by its path, so each set of kinds is
+    # written to a file of its own.
+    def run(allowed, area):
+        masters = {spare_master[kind] for kind in allowed}
+        subset  = os.path.join(options.work, f"spares_{number}_{'_'.join(sorted(allowed))}.lib")
+        write_library(subset, masters)
         mapper = f' -script "{ABC_AREA}"' if area else ""
         with open(script, "w") as stream:
             stream.write(f"read_liberty {models}\n"
@@ -677,9 +676,10 @@ def map_module(number, source, top, kinds, supply=None):
                          f"abc -liberty {subset}{mapper}\n"
                          f"opt_clean\n"
                          f"write_json {mapped}\n")
-        status, errors = run_yosys(script, script.replace(".ys", f"_{attempt}.log"))
+        runs[0] += 1
+        status, errors = run_yosys(script, script.replace(".ys", f"_{runs[0]}.log"))
         if status:
-            fail(f"{top}: mapping failed: {errors}")
+            return None
         module = json.load(open(mapped))["modules"].get(top)
         if module is None:
             fail(f"no module {top} in {mapped}")
@@ -688,14 +688,61 @@ def map_module(number, source, top, kinds, supply=None):
                 fail(f"{top}: mapped cell {cell_name} is a {cell['type']}, not one of {', '.join(sorted(masters))}")
         used  = collections.Counter(spare_kind[cell["type"]] for cell in module["cells"].values())
         short = {kind: count - supply[kind] for kind, count in used.items() if supply and count > supply[kind]}
-        if supply:
-            print(f"  {'area' if area else 'default'} mapper: "
-                  f"{sum(used.values())} gates, short of "
-                  f"{', '.join(f'{kind} {count}' for kind, count in sorted(short.items())) or 'nothing'}")
-        rank = (sum(short.values()), sum(used.values()))
-        if best is None or rank < best[0]:
-            best = (rank, module)
+        return (sum(short.values()), sum(used.values())), module, used, short
+
+    def best_of(allowed):
+        area_only = not {"buffer", "strong_buffer"} & set(allowed)
+        results = [result for area in ([True, False] if supply and not area_only else [area_only])
+                   if (result := run(allowed, area))]
+        return min(results, key=lambda result: result[0]) if results else None
+
+    # With the clusters in reach given, the kinds that the mapping needs more
+    # of than they hold are left out, one, two or three at a time, and the
+    # mapping that lacks the fewest spares, then has the fewest gates, is
+    # kept.
+    allowed = list(kinds)
+    best    = best_of(allowed)
+    if best is None:
+        fail(f"{top}: mapping failed, see {script.replace('.ys', '_1.log')}")
+    if supply and best[3]:
+        gates = [kind for kind in kinds if kind not in ("buffer", "strong_buffer")]
+        for size in (1, 2, 3):
+            for dropped_kinds in itertools.combinations(gates, size):
+                narrower = [kind for kind in kinds if kind not in dropped_kinds]
+                result = best_of(narrower)
+                if result and result[0] < best[0]:
+                    best, allowed = result, narrower
+            if not best[3]:
+                break
+    if supply:
+        left_out = sorted(set(kinds) - set(allowed))
+        print(f"  {top}: {best[0][1]} gates, short of "
+              f"{', '.join(f'{kind} {count}' for kind, count in sorted(best[3].items())) or 'nothing'}"
+              f"{', without ' + ', '.join(left_out) if left_out else ''} ({runs[0]} mappings)")
     return best[1]
+
+
+def read_mapped(number, source, top):
+    mapped = os.path.join(options.work, f"mapped_{number}.json")
+    script = os.path.join(options.work, f"read_{number}.ys")
+    with open(script, "w") as stream:
+        stream.write(f"read_liberty -lib {models}\n"
+                     f"read_verilog {source}\n"
+                     f"hierarchy -check -top {top}\n"
+                     f"write_json {mapped}\n")
+    status, errors = run_yosys(script, script.replace(".ys", ".log"))
+    if status:
+        fail(f"{top}: {errors}")
+    module = json.load(open(mapped))["modules"].get(top)
+    if module is None:
+        fail(f"no module {top} in {mapped}")
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] not in spare_kind:
+            fail(f"{top}: cell {cell_name} is a {cell['type']}, not a spare kind")
+        cluster = str(cell["attributes"].get("cluster", "")).strip()
+        if cluster and not re.fullmatch(r"\d\d", cluster):
+            fail(f"{top}: cell {cell_name} names cluster '{cluster}', not two digits")
+    return module
 
 
 # Mapped cells in input order, with nets named eco_<number>_n<k>; port
@@ -733,7 +780,8 @@ def mapped_cells(number, module, port_nets, outputs):
             if bits[0] not in net_names:
                 fail(f"pin {pin} of mapped cell {cell_name} is on an undriven or x net")
             pins[pin] = net_names[bits[0]]
-        chosen.append({"master": cell["type"], "pins": pins})
+        chosen.append({"master": cell["type"], "pins": pins,
+                       "cluster": str(cell.get("attributes", {}).get("cluster", "")).strip()})
 
     # An output fed straight from an input or another output gets a buffer,
     # so that every changed register's D has a driver of its own.
@@ -766,7 +814,8 @@ map_started = time.monotonic()
 def add_cells(number, chosen, group):
     for index, cell in enumerate(chosen, 1):
         change["cells"].append({"name": f"eco_{number}_{index}", "master": cell["master"],
-                                "kind": spare_kind[cell["master"]], "pins": cell["pins"], "group": group})
+                                "kind": spare_kind[cell["master"]], "pins": cell["pins"], "group": group,
+                                "cluster": cell.get("cluster", "")})
 
 
 # Whole cones, one mapping for each group of kinds
@@ -818,11 +867,17 @@ if options.change:
     if not top:
         fail(f"{options.change}: no module")
     top = top.group(1)
-    supply = None
-    if options.clusters:
-        supply = {kind: count * options.clusters for kind, count in spare_count.items()}
-        print(f"Change netlist on the gates of {options.clusters} clusters")
-    module = map_module(number, source, top, sorted(spare_master), supply)
+    # A change netlist that instantiates spare kinds is taken as it is, with
+    # the cluster that each gate names, and any other is mapped.
+    if re.search(r"^\s*(\(\*.*?\*\)\s*)?sg13g2_\w+\s+\w+\s*\(", open(source).read(), re.M):
+        module = read_mapped(number, source, top)
+        print(f"Change netlist {options.change}: {len(module['cells'])} spare gates as written")
+    else:
+        supply = None
+        if options.clusters:
+            supply = {kind: count * options.clusters for kind, count in spare_count.items()}
+            print(f"Change netlist on the gates of {options.clusters} clusters")
+        module = map_module(number, source, top, sorted(spare_master), supply)
 
     # Port bits and their nets of the base
     port_nets = {}

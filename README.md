@@ -74,7 +74,7 @@ loads. Of the timing and hold repair, 1,452 buffers serve the scan enable,
 751 are hold delay cells, 796 repeat long wires, 261 mend slew,
 capacitance and setup, and 190 buffer ports. The spares are 90 scan
 flip-flops and 867 gates, delay cells, diodes and tie cells
-(`views/hccc_decoder_spares.csv`).
+(`views/release_1_3/hccc_decoder_spares.csv`).
 
 ## Building
 
@@ -94,8 +94,11 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make picture` | The floorplan, clock-tree and spare-cell pictures of the final database, without routing |
 | `make signoff-scripts` | The project's own checks (scan shift, four-state reset, clock, pass-through, Liberty, abutment, layout, utilization, spare cells) |
 | `make signoff` | Everything from a clean checkout, then the sign-off command and the own checks |
-| `make eco-metal` | The metal-only ECO of `eco/` on the final database, in `build/eco_metal/` |
+| `make eco-sources` | Copies of the RTL and the bench with the patches of `eco/` applied, and the design file that names them, in `build/eco_metal/` |
+| `make eco-metal` | The metal-only ECO of `eco/` (release 1.4's STATUS.DROPPED and ID.VERSION) on the final database, in `build/eco_metal/` |
 | `make eco-signoff` | The ECO's views, its sign-off (`signoff/hccc_decoder_eco.toml`, in `build/signoff-eco/`) and the own checks on its database |
+| `make eco-signoff-120` | The 120 MHz grade on the ECO's database, in `build/signoff-eco-120/` |
+| `make eco-trial` | The rehearsals' trial patch, which leaves the function equal, in `build/eco_trial/` |
 | `make signoff-120` | The 120 MHz grade on the same layout: slack, clocks, electrical rules, and power and IR drop on the workload at 8.333 ns, in `build/signoff-120/` |
 | `python3 model/gen_cases.py` | Bench cases in `tests/cases/` from the model |
 | `python3 model/check_bounds.py` | Metric bounds of the three SISOs |
