@@ -59,6 +59,11 @@ rehearsal-3   1492543  ECO, partial    +0.054    0.000     +0.052     -         
 rehearsal-4   02bc924  ECO, sign-off   +0.044    0.000     +0.052     -         2      not taken
 rehearsal-5   e8f4f1c  ECO, sign-off   +0.044    0.000     +0.052     -         0      not taken
 release-1.3   9bda13c  Sign-off        +0.081    0.000     +0.051     0         0      851,353
+base-1.3      c820bfe  ECO, views      +0.081    0.000     +0.051     0         0      851,353
+rehearsal-6   local    ECO             -         -         -          -         0      not taken
+dropped-1     local    ECO             -14.617   -         +0.052     -         0      not taken
+dropped-2     local    ECO             -1.480    -         +0.052     -         0      not taken
+dropped-3     local    ECO             -1.695    -         +0.052     -         0      not taken
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
@@ -173,3 +178,16 @@ rehearsal-5's for ``hccc_decoder_eco``. It is written by ``signoff run ...
   gave ``SIGNOFF OPEN`` with the mutants open, and every own check passed.
   The ``hccc_decoder`` rows of ``signoff.csv`` are its ``--record``
   (``release_1_3.rst``).
+* base-1.3: ``make gds views THREADS=8`` in a fresh clone of commit
+  c820bfe, the trial's base. Its GDS and every view equal release 1.3's
+  byte for byte, so its figures are release-1.3's (``release_1_4_trial.rst``).
+* rehearsal-6: the extended ECO stage on the trial patch at 4 threads on
+  base-1.3's database, in the working tree that commit e51f50b holds, with
+  no router marker and no gate over the antenna ratio left; its timing was
+  not read (``release_1_4_trial.rst``).
+* dropped-1 to dropped-3: release 1.4's change on base-1.3's database, in
+  working trees ahead of commit e51f50b: ABC's mapping spread over nine
+  clusters, then the netlist pinned by cluster, then its drop event driven
+  harder. WNS and hold are the flow's own timing with the SPEF of each
+  run's views, and TNS was not read. Each missed setup on the drop event's
+  path into the count (``release_1_4_trial.rst``).

@@ -108,6 +108,31 @@ The test command is `.ci/run`, which runs
 the flow through placement with its checks (`make ci-flow`), the early
 sign-off on the placed database, and `make check-floorplan`.
 
+## Release 1.4, trial
+
+Release 1.4 adds a count of dropped frames (STATUS.DROPPED) and reads
+ID.VERSION as 0x02, as a metal-only ECO on release 1.3's final database:
+every mask below Metal1 and every cell's place and master stay release
+1.3's (specification, section 11.1). The change is a patch to copies of
+the RTL and the bench in `eco/`, and a netlist of spare kinds written
+against release 1.3's nets and pinned by cluster, which the ECO stage
+proves equal to the patched synthesis before it wires it. DROPPED changes
+one cycle after the drop, since the drop event is registered first.
+
+The trial (`runs/release_1_4_trial.rst`) rebuilt release 1.3's base from
+commit c820bfe byte for byte (run base-1.3) and ran the change on it four
+times. Runs dropped-1 to dropped-3 missed setup on the drop event's path,
+by 14.6 ns with ABC's mapping spread over nine clusters and by 1.5 ns
+with the gates pinned, and run dropped-4 (commit e51f50b), with the drop
+event registered, took 100 spares in six clusters and routed 157 nets on
+Metal1 to Metal4, no clock net among them. The flow's own timing of it,
+with the SPEF of its views, gives +0.07 ns of setup at slow on the base's
+worst path and +0.98 ns or more on the new ones, and +0.05 ns of hold at
+fast. Its whole sign-off and the own checks are in the trial's record.
+Release 1.4 is not released: the release run from a fresh clone must
+reproduce the trial's DEF, GDS and views, and its figures will fill the
+target table.
+
 ## Release 1.3
 
 Release 1.3 is the layout of run release-1.3, one uninterrupted `make
