@@ -188,14 +188,14 @@ reading, and sign-off's figures follow in section 6.
 =====================================  ====================  =======================
 Figure                                 Plan, estimate        Run dropped-4
 =====================================  ====================  =======================
-Gates                                  50 (cone step)        55 as written
-Flip-flops                             8                     9, with status_drop
+Gates                                  55 as written         55
+Flip-flops                             9, with status_drop   9
 Delay cells                            8 to 16               10, on the 8 STATUS bits
 Buffers for long nets and fanout       not estimated         16 and 5 strong
-Diodes                                 not estimated         5
-Spares used                            about 80              100
-Clusters                               01 to 03, 07, 08      01 to 03, 06 to 08
-Longest connection to a spare          300 um                under 700 um, buffered
+Diodes                                 not estimated         7, 2 of them in the antenna pass
+Spares used                            90 to 110             102
+Clusters                               01 to 03, 07, 08      01 to 03, 06 to 08, 16
+Longest new connection                 about 450 um          859 um, buffered
 Nets routed again                      not estimated         157
 Held nets routed again                 not estimated         3 signal nets, no clock
 Setup, drop event into status_drop     about +1.5 ns         +1.37 ns
@@ -206,9 +206,77 @@ Worst setup of the base (H1)           +0.081 ns             +0.07 ns
 Worst hold                             +0.051 ns             +0.05 ns
 =====================================  ====================  =======================
 
-The spares by cluster are 01: 15, 02: 22, 03: 20, 06: 4, 07: 21 and 08:
-18. The core reset leaf ``reset_tree_139`` kept its four loads and
+The longest connections, 859 um from ``below_4`` in cluster 08 and 830 um
+from a flip-flop of the count in cluster 08, run to cluster 01, where
+gates went when the router could not reach their cluster's spare or where
+the STATUS bits lie, and each took a spare buffer near its driver. The spares in use by the spare map are, by cluster, 01: 15, 02: 22, 03:
+20, 06: 4, 07: 21, 08: 19 and 16: 1, the last a diode at a gate of a held
+net that the change's router routed again. The core reset leaf ``reset_tree_139`` kept its four loads and
 drives its nine new ones through two spare buffers. The held nets routed
 again are ``free_buffer``, ``net_tree_1_net1327`` and
 ``u_e3.u_sram.write_addr[8]``, and the spares left out are
 ``spare_nand2_02_1``, ``spare_nor2_02_2`` and ``spare_o21ai_07_1``.
+
+The splice report gives the layers of the nets routed again: Metal1 to
+Metal5 and TopMetal1 before, Metal1 to Metal4 after. Two of those nets
+had wires on Metal5 and TopMetal1 in release 1.3, the scan link from
+``spare_flop_07_1`` and the held net ``u_e3.u_sram.write_addr[8]``, so the
+masks that change are Metal1 to Metal5 and TopMetal1 with their vias,
+where a change that kept those wires would have changed Metal1 to Metal4
+alone. The stage removes every wire of a net whose pins change and routes
+it anew, which is a finding about the stage, not a miss of a target.
+
+6 Sign-off of run dropped-4
+===========================
+
+``make eco-signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` judged run
+dropped-4's database under ``signoff/hccc_decoder_eco.toml``. Its first
+checks ran the bench of the first RTL patch, whose count followed the drop
+in the same cycle, so the bench, coverage, mutants and the gate-level runs
+failed at the first STATUS read that the registered count moves:
+
+.. code-block:: text
+
+   FAIL  bench        13 of 14 items passed, 215 s
+           fail run/test=malformed: BENCH FAIL STATUS read -2 cycles from a drop
+           returned 00070b01/0, expected 00080b01 (cycle 4169)
+
+Every other check of the layout ran on the final database as it stands.
+A second run of the function checks with the bench patch of the registered
+count, ``signoff run signoff/hccc_decoder_eco.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 4``, then gave:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 268 s
+   PASS  coverage     3 of 3 items passed, 270 s
+   PASS  gatesim      20 of 20 items passed, 301 s
+   OPEN  mutants      1 of 2 items passed, 438 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   SIGNOFF PARTIAL hccc_decoder_eco (not signed off): 5 passed; open: mutants
+
+Coverage is 100% of 1,061 lines and 98.7% of 477 branches. The draw is the
+base's, with the same five survivors, and none of the 30 mutants falls in
+the new logic.
+
+The first run passed the frozen check (base layers, clock trees, pins and
+outline of release 1.3), equivalence with the patched synthesis, the
+comparison with the patched RTL, placement, antennas, routing, the grid,
+LVS, slack in both modes at every corner, clocks, electrical rules,
+power, IR drop and the rebuilt LEF, which equals release 1.0's.
+
+The own checks on the ECO's database and views (``make signoff-scripts``
+with the ECO's database, views and the second run's bench logs) all
+passed: utilization 52.07%, four-state reset on the patched RTL, scan
+shift through 8 chains of 228 to 1,119 flip-flops, pass-through of 2
+cycles, ``clk`` insertion 2.564 ns at slow, SRAM clock advance 0.969 to
+1.069 ns, Liberty within 0.6 ps of the extracted timing, two abutted
+instances with 3.940 ns of setup at slow and 0.370 ns of hold at fast, the
+layout check and the spare
+check.
+
+``make eco-signoff-120`` timed the 120 MHz grade on the ECO's database:
+``SIGNOFF PARTIAL hccc_decoder_eco-120`` with slack, clocks, electrical
+rules, power and IR drop passed, setup +0.405 ns at slow, hold +0.051 ns at
+fast, 53.055 mW on the workload at 8.333 ns and a worst drop of 0.107%
+(release 1.3: +0.414 ns, 53.042 mW).

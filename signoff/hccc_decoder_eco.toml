@@ -33,7 +33,21 @@ reason = "a metal-only change on the spare cells of the released layout"
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The footprint stays release 1.0's after a metal-only change.
+# The footprint stays release 1.0's after a metal-only change. The Liberty
+# models, the constraints of both modes and the spare map are release 1.4's,
+# kept from its trial build.
 [[rebuilt]]
 committed = "views/hccc_decoder.lef"
 built     = "build/eco_metal/views/hccc_decoder.lef"
+
+[[rebuilt]]
+committed = "views/hccc_decoder_*.lib"
+built     = "build/eco_metal/views/hccc_decoder_*.lib"
+
+[[rebuilt]]
+committed = "views/hccc_decoder*.sdc"
+built     = "build/eco_metal/views/hccc_decoder*.sdc"
+
+[[rebuilt]]
+committed = "views/hccc_decoder_spares.csv"
+built     = "build/eco_metal/views/hccc_decoder_spares.csv"

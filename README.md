@@ -124,8 +124,9 @@ commit c820bfe byte for byte (run base-1.3) and ran the change on it four
 times. Runs dropped-1 to dropped-3 missed setup on the drop event's path,
 by 14.6 ns with ABC's mapping spread over nine clusters and by 1.5 ns
 with the gates pinned, and run dropped-4 (commit e51f50b), with the drop
-event registered, took 100 spares in six clusters and routed 157 nets on
-Metal1 to Metal4, no clock net among them. The flow's own timing of it,
+event registered, took 102 spares in seven clusters and routed 157 nets on
+Metal1 to Metal4, no clock net among them. Two of those nets lose wires on
+Metal5 and TopMetal1, so the masks from Metal1 to TopMetal1 change. The flow's own timing of it,
 with the SPEF of its views, gives +0.07 ns of setup at slow on the base's
 worst path and +0.98 ns or more on the new ones, and +0.05 ns of hold at
 fast. Its whole sign-off and the own checks are in the trial's record.
