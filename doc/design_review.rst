@@ -630,9 +630,11 @@ testbench's run list.
      - Medium
      - Each stamp also hashes its stage's command: the recipe as written and
        the macros and settings that it names.
-     - A recipe's edit and a change of ``THREADS`` reran synthesis and
-       nothing else; run base-1.3 rebuilt release 1.3's final DEF, GDS and
-       views byte for byte
+     - In a scratch build through placement, an edit of the synthesis
+       recipe and a change of ``THREADS`` each reran synthesis, and an
+       unchanged Makefile reran nothing. Run base-1.3 rebuilt release 1.3's
+       GDS and views byte for byte with the stamps before the change, and
+       the release run of release 1.4 rebuilds the base with the new ones
 
    * - H5
      - The pass-through rule of R31 can be read two ways: exactly 2 cycles
