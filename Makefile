@@ -382,13 +382,24 @@ $(VIEWS)/hccc_decoder_spares.csv: $(HANDOFF_ODB) scripts/spare_map.tcl flow/spar
 # SIGNOFF_ARGS passes options such as --record or -j to the command.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
-signoff: $(FINAL_GDS) views
+.PHONY: signoff signoff-base
+signoff-base: $(FINAL_GDS) views
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/hccc_decoder.toml $(SIGNOFF_ARGS) > build/signoff/run.log 2>&1 || status=1; \
 	tail -n 1 build/signoff/run.log; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+# Everything: the base, release 1.3, is built first, and then its sign-off
+# runs beside the metal-only ECO of release 1.4 and the ECO's sign-off, each
+# in folders of its own.
+signoff: $(FINAL_GDS) views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > build/signoff-eco-make.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	tail -n 3 build/signoff-base.log build/signoff-eco-make.log; \
 	exit $$status
 
 # The 120 MHz grade is judged on the same layout under its own name and in a

@@ -93,7 +93,7 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make views` | LEF, Liberty, netlist, SPEF and an SDC for each mode from the final database |
 | `make picture` | The floorplan, clock-tree and spare-cell pictures of the final database, without routing |
 | `make signoff-scripts` | The project's own checks (scan shift, four-state reset, clock, pass-through, Liberty, abutment, layout, utilization, spare cells) |
-| `make signoff` | Everything from a clean checkout, then the sign-off command and the own checks |
+| `make signoff` | Everything from a clean checkout: release 1.3's base with its sign-off and own checks (`make signoff-base`) beside release 1.4's ECO with its own (`make eco-signoff`) |
 | `make eco-sources` | Copies of the RTL and the bench with the patches of `eco/` applied, and the design file that names them, in `build/eco_metal/` |
 | `make eco-metal` | The metal-only ECO of `eco/` (release 1.4's STATUS.DROPPED and ID.VERSION) on the final database, in `build/eco_metal/` |
 | `make eco-signoff` | The ECO's views, its sign-off (`signoff/hccc_decoder_eco.toml`, in `build/signoff-eco/`) and the own checks on its database |
