@@ -556,10 +556,11 @@ testbench's run list.
        since each cluster holds one gate of each complex kind, so the
        release's netlist instantiates the spare kinds by cluster (54 gates
        in clusters 01, 02, 03, 07 and 08).
-     - The cone step's 18 proofs, and the trial runs dropped-1 to dropped-3
-       (record of release 1.4's trial). Rehearsal-6 ran the extended stage
-       on the trial patch: 125 spares and 180 nets, against rehearsal-5's
-       114 and 165
+     - The cone step's proofs of all 19 registers, and the trial runs
+       dropped-1 to dropped-4 (record of release 1.4's trial), the last
+       with 102 spares and equivalence passed in its sign-off.
+       Rehearsal-6 ran the extended stage on the trial patch: 125 spares
+       and 180 nets, against rehearsal-5's 114 and 165
 
    * - M2
      - Counting a RETAG drop from first principles loads ``cfg_tag``, which
@@ -569,7 +570,9 @@ testbench's run list.
        first take's driver lies on the worst path, so the change reads it
        at ``hold5065/X``, a hold delay cell on its way to the loader, and no
        configuration register gains a load.
-     - The ECO's timing on run dropped-3, with H1's path listed apart
+     - The sign-off of run dropped-4: setup +0.072 ns on H1's path
+       (+0.081 ns before), +1.37 ns on the drop event's new path and at
+       least +0.98 ns on the read paths
 
    * - M3
      - The delay cells within 300 um of the read-data registers cover about
@@ -577,7 +580,8 @@ testbench's run list.
      - Medium
      - Delay cells are counted as a kind in the plan (specification, section
        11.1). The eight paths took one or two each on placement estimates.
-     - Hold at fast in the ECO's sign-off
+     - Hold at fast in the sign-off of run dropped-4: +0.051 ns worst, and
+       at least +0.25 ns on the eight new paths, with 10 delay cells
 
    * - M4
      - The ECO's sign-off judged the patched layout against release 1.3's
@@ -608,7 +612,8 @@ testbench's run list.
        pin, through the tag compare, the first take and the loader's store
        to the gate's enable, with three hold delay cells (2.096 ns) that
        hold repair put on it against the AXI clock's source latency at fast.
-     - Run base-1.3's timing, and the ECO's timing with the new paths apart
+     - Run base-1.3's timing, and run dropped-4's sign-off with the new
+       paths apart
 
    * - H2
      - The spare plan estimated 0.5 mW and measured 1.726 mW.

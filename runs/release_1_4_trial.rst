@@ -259,11 +259,44 @@ Coverage is 100% of 1,061 lines and 98.7% of 477 branches. The draw is the
 base's, with the same five survivors, and none of the 30 mutants falls in
 the new logic.
 
-The first run passed the frozen check (base layers, clock trees, pins and
-outline of release 1.3), equivalence with the patched synthesis, the
-comparison with the patched RTL, placement, antennas, routing, the grid,
-LVS, slack in both modes at every corner, clocks, electrical rules,
-power, IR drop and the rebuilt LEF, which equals release 1.0's.
+The first run took 3,750 s with the own checks, 3,478 s of it DRC with
+the kit's full deck, and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3478 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL hccc_decoder_eco (not signed off): 27 passed; failed: bench,
+     coverage, mutants, gatesim; not applicable: levels, faults, record
+
+It passed the frozen check (base layers, clock trees, pins and outline of
+release 1.3: no cell added, removed, resized or moved), equivalence with
+the patched synthesis, the comparison with the patched RTL, placement,
+antennas, routing, the grid, LVS, DRC, slack in both modes at every
+corner, clocks, electrical rules, power, IR drop, the goal and the rebuilt
+LEF, which equals release 1.0's. With the second run's function checks,
+every check of the ECO's configuration has passed on run dropped-4's
+database but the mutants, which stand in the pending list, so the trial's
+sign-off is open on the mutants alone, from two runs. The release run must
+give that verdict in one.
+
+=====================================  ===============  ===============
+Figure                                 Release 1.3      Run dropped-4
+=====================================  ===============  ===============
+Setup at slow, 8.0 ns                  +0.081 ns        +0.072 ns
+Hold at fast                           +0.051 ns        +0.051 ns
+Mean ``clk`` insertion at slow         2.425 ns         2.426 ns
+Clock slew at typical                  85.4 ps          85.4 ps
+Power on the workload, 125 MHz         55.250 mW        55.263 mW
+Power on the workload, 120 MHz         53.042 mW        53.055 mW
+IR drop, worst rail                    0.111%           0.112%
+Cell area                              851,353 um2      851,353 um2
+DRC markers, full deck                 0                0
+=====================================  ===============  ===============
+
+The change adds 0.013 mW on the workload, within the plan's estimate of
+under 0.05 mW. Setup on the base's worst path fell 9 ps, from the wires of
+the change beside it, and every new path has at least 0.98 ns.
 
 The own checks on the ECO's database and views (``make signoff-scripts``
 with the ECO's database, views and the second run's bench logs) all

@@ -64,6 +64,7 @@ rehearsal-6   local    ECO             -         -         -          -         
 dropped-1     local    ECO             -14.617   -         +0.052     -         0      not taken
 dropped-2     local    ECO             -1.480    -         +0.052     -         0      not taken
 dropped-3     local    ECO             -1.695    -         +0.052     -         0      not taken
+dropped-4     e51f50b  ECO, sign-off   +0.072    0.000     +0.051     -         0      851,353
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
@@ -191,3 +192,9 @@ rehearsal-5's for ``hccc_decoder_eco``. It is written by ``signoff run ...
   harder. WNS and hold are the flow's own timing with the SPEF of each
   run's views, and TNS was not read. Each missed setup on the drop event's
   path into the count (``release_1_4_trial.rst``).
+* dropped-4: the change with its drop event registered, the trial of
+  release 1.4. Its whole sign-off passed every check but four function
+  checks, which ran the bench of the first RTL patch. They passed in a
+  second run with the bench of the registered count, but for the mutants,
+  which are pending. Every own check and the 120 MHz grade passed
+  (``release_1_4_trial.rst``).

@@ -126,10 +126,14 @@ by 14.6 ns with ABC's mapping spread over nine clusters and by 1.5 ns
 with the gates pinned, and run dropped-4 (commit e51f50b), with the drop
 event registered, took 102 spares in seven clusters and routed 157 nets on
 Metal1 to Metal4, no clock net among them. Two of those nets lose wires on
-Metal5 and TopMetal1, so the masks from Metal1 to TopMetal1 change. The flow's own timing of it,
-with the SPEF of its views, gives +0.07 ns of setup at slow on the base's
-worst path and +0.98 ns or more on the new ones, and +0.05 ns of hold at
-fast. Its whole sign-off and the own checks are in the trial's record.
+Metal5 and TopMetal1, so the masks from Metal1 to TopMetal1 change. Its whole sign-off passed
+every check but the function checks, which had run the bench of the first
+RTL patch, and a second run of those with the bench of the registered count
+passed them all but the mutants, which stay pending at 25 of 30 as in
+every release. DRC with the full deck, LVS, antennas and the frozen check
+passed. Setup is +0.072 ns at slow on the base's worst path and at least
++0.98 ns on the new paths, hold +0.051 ns at fast, and power 55.263 mW at
+125 MHz and 53.055 mW at 120 MHz. Every own check passed.
 Release 1.4 is not released: the release run from a fresh clone must
 reproduce the trial's DEF, GDS and views, and its figures will fill the
 target table.
