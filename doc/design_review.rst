@@ -601,7 +601,10 @@ testbench's run list.
      - Medium
      - The trial runs in a session of its own and keeps its build, and the
        release run follows in the next.
-     - The record of release 1.4's trial
+     - The record of release 1.4's trial, and run release-1.4 in the next
+       session: ``make signoff`` in 8,900 s from a fresh clone, then the
+       release runs of both configurations and the 120 MHz grade on its
+       build, all within the session
 
    * - H1
      - The worst setup path, from ``cfg_tag[1]`` to the enable of clock gate
@@ -639,7 +642,8 @@ testbench's run list.
        recipe and a change of ``THREADS`` each reran synthesis, and an
        unchanged Makefile reran nothing. Run base-1.3 rebuilt release 1.3's
        GDS and views byte for byte with the stamps before the change, and
-       the release run of release 1.4 rebuilds the base with the new ones
+       run release-1.4 rebuilt them byte for byte from a fresh clone with
+       the new ones
 
    * - H5
      - The pass-through rule of R31 can be read two ways: exactly 2 cycles

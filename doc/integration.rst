@@ -473,8 +473,31 @@ masks that changed are Metal1 to Metal5 and TopMetal1 with their vias,
 since two nets that the change routed again, a spare flip-flop's scan link
 and a held net at a pin of the base, had wires on Metal5 and TopMetal1,
 which their new routes on Metal1 to Metal4 replace. Every mask below
-Metal1 stays release 1.3's. The figures of both grades come from the
-release run.
+Metal1 stays release 1.3's. Run release-1.4 made the same change byte
+for byte from a fresh clone, so the masks that change are those.
+
+The clock trees are release 1.3's, untouched by the change, so the top's
+balance of section 3.1 stands: ``clk`` insertion at slow is 2.564 ns at
+the latest register and 2.426 ns on average (release 1.3: 2.560 and
+2.425 ns), and the Liberty models give the boundary timing within 0.6 ps
+of the extracted layout. The following table gives the figures of both
+grades on release 1.4's database, from run release-1.4's sign-off at
+125 MHz and its partial run at the 120 MHz grade's periods, with the port
+slack of ``scripts/port_slack.tcl`` as above.
+
+==========================================  ====================  ====================
+Figure                                      125 MHz               120 MHz
+==========================================  ====================  ====================
+Setup slack, worst path at slow             +0.072 ns             +0.405 ns
+Hold slack, worst path at fast              +0.051 ns             +0.051 ns
+Chain inputs, setup and hold                +1.081, +0.133 ns     +1.414, +0.133 ns
+Chain outputs, setup and hold               +3.515, +0.107 ns     +3.848, +0.107 ns
+AXI4-Lite inputs, setup and hold            +0.406, +0.052 ns     +1.072, +0.052 ns
+AXI4-Lite outputs, setup and hold           +1.853, +0.060 ns     +2.519, +0.060 ns
+Power, workload at typical                  55.3 mW               53.1 mW
+Static IR drop, worst rail                  1.34 mV (0.112%)      1.29 mV (0.107%)
+==========================================  ====================  ====================
+
 
 10 Not signed off
 =================

@@ -993,4 +993,5 @@ gates exposed to the antenna rule are those on the long nets, each with
 its driver's diffusion once Metal3 or Metal4 is made. The spares used,
 the longest new connection, the new paths' slack, the power and the gates
 over the antenna ratio after each pass are measured in the trial's
-record.
+record, and run release-1.4 made the same change byte for byte from a
+fresh clone.

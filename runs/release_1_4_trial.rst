@@ -12,8 +12,9 @@ Release 1.4 adds STATUS.DROPPED and reads ID.VERSION as 0x02, by a
 metal-only ECO on release 1.3's final database (specification, section
 11.1). This record covers the trial: the rebuild of the base, the
 rehearsal of the extended ECO stage on the trial patch, and four runs of
-the change. The release run from a fresh clone follows it in a session of
-its own and must reproduce its DEF, GDS and views byte for byte.
+the change. The release run from a fresh clone followed it in a session
+of its own and reproduced its DEF, GDS and views byte for byte
+(``release_1_4.rst``).
 
 1 Run base-1.3
 ==============
@@ -277,8 +278,8 @@ corner, clocks, electrical rules, power, IR drop, the goal and the rebuilt
 LEF, which equals release 1.0's. With the second run's function checks,
 every check of the ECO's configuration has passed on run dropped-4's
 database but the mutants, which stand in the pending list, so the trial's
-sign-off is open on the mutants alone, from two runs. The release run must
-give that verdict in one.
+sign-off is open on the mutants alone, from two runs. Run release-1.4
+gave that verdict in one (``release_1_4.rst``).
 
 =====================================  ===============  ===============
 Figure                                 Release 1.3      Run dropped-4

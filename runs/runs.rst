@@ -65,14 +65,15 @@ dropped-1     local    ECO             -14.617   -         +0.052     -         
 dropped-2     local    ECO             -1.480    -         +0.052     -         0      not taken
 dropped-3     local    ECO             -1.695    -         +0.052     -         0      not taken
 dropped-4     e51f50b  ECO, sign-off   +0.072    0.000     +0.051     -         0      851,353
+release-1.4   10b8723  Sign-off        +0.072    0.000     +0.051     0         0      851,353
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
 =======
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
-of each configuration: release-1.3's for ``hccc_decoder`` and
-rehearsal-5's for ``hccc_decoder_eco``. It is written by ``signoff run ...
+of each configuration, both from run release-1.4. Its ``hccc_decoder``
+rows equal release-1.3's, since the base is the same layout. It is written by ``signoff run ...
 --record`` and is not edited by hand.
 
 * place-w16: first placement of the full design (``place_w16.rst``)
@@ -198,3 +199,10 @@ rehearsal-5's for ``hccc_decoder_eco``. It is written by ``signoff run ...
   second run with the bench of the registered count, but for the mutants,
   which are pending. Every own check and the 120 MHz grade passed
   (``release_1_4_trial.rst``).
+* release-1.4: release 1.4, one uninterrupted ``make signoff THREADS=8
+  SIGNOFF_ARGS="--record -j 8"`` in a fresh clone of commit 10b8723. It
+  rebuilt release 1.3's base byte for byte and made the ECO on it, whose
+  final DEF, GDS and every view equal dropped-4's. Both configurations gave
+  ``SIGNOFF OPEN`` with the mutants open, every own check passed on both
+  databases, and the release runs of both failed on the mutants alone.
+  WNS, hold and area are the ECO's (``release_1_4.rst``).

@@ -21,11 +21,11 @@ hccc_decoder_eco,core_area_um2,3.43576e+06
 hccc_decoder_eco,die_area_um2,3.51696e+06
 hccc_decoder_eco,excepted_endpoints,1914
 hccc_decoder_eco,exceptions,8
-hccc_decoder_eco,hold_slack_ns,0.051937
+hccc_decoder_eco,hold_slack_ns,0.051117
 hccc_decoder_eco,max_delays_ns,74
 hccc_decoder_eco,period_ns,8
-hccc_decoder_eco,power_mw,55.2735
-hccc_decoder_eco,setup_slack_ns,0.0444
-hccc_decoder_eco,synth_cells,36874
-hccc_decoder_eco,timed_endpoints,33183
-hccc_decoder_eco,wire_length_um,4.79076e+06
+hccc_decoder_eco,power_mw,55.2631
+hccc_decoder_eco,setup_slack_ns,0.071564
+hccc_decoder_eco,synth_cells,36792
+hccc_decoder_eco,timed_endpoints,33187
+hccc_decoder_eco,wire_length_um,4.77896e+06

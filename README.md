@@ -11,70 +11,78 @@ integration notes are in `doc/`.
 
 ![Floorplan of run release-1.3: the six SRAM macros (E0 to E3, C0, C1) in orange, placed cells in blue, the notch hatched in red, pin groups as black bars on the west, east and south edges](runs/floorplan.png)
 
-Release 1.3 is release 1.2's macro with 957 spare cells in 27 clusters and
-a metal-only ECO stage, so that a fix or a small feature after the chip's
-base layers are made changes metal and via masks alone (specification,
-sections 10 and 11). It keeps release 1.2's RTL, function, registers,
-interface, outline, notch, pins, supply straps and timing constraints, and
-its LEF equals release 1.0's. It draws 55.3 mW on the sign-off workload at
-125 MHz, against the goal of 56.0 mW. The macro is not signed off, because
-25 of 30 drawn mutants are caught where the sign-off command needs 26, as
-in every release (`signoff/pending`). Everything else passes in run
-release-1.3, one uninterrupted `make signoff` from a fresh clone of commit
-9bda13c: setup and hold at every corner in both modes, slew and
-capacitance, clocks, the power goal, DRC, LVS, antennas, the grid, IR
-drop, the rebuilt views and every own check. Sign-off's verdict is
-`SIGNOFF OPEN`, with the mutants as the only open item. The ECO stage was
-rehearsed on the same layout with a change of seven registers wired on
-114 spares (run rehearsal-5).
+Release 1.4 is release 1.3's layout with a count of dropped frames in
+STATUS.DROPPED and ID.VERSION at 0x02, made as a metal-only ECO on release
+1.3's spare cells: every mask below Metal1 and every cell's place and master
+stay release 1.3's (specification, section 11.1). Release 1.3 had added
+957 spare cells in 27 clusters and the metal-only ECO stage to release
+1.2's macro (specification, sections 10 and 11). Apart from release 1.4's
+new fields, both keep release 1.2's function, registers, interface,
+outline, notch, pins, supply straps and timing constraints, and their LEF
+equals release 1.0's.
+Release 1.4 draws 55.3 mW on the sign-off workload at 125 MHz, against the
+goal of 56.0 mW. Neither release is signed off, because 25 of 30 drawn
+mutants are caught where the sign-off command needs 26, as in every
+release (`signoff/pending`). Everything else passes in run release-1.4, one
+uninterrupted `make signoff` from a fresh clone of commit 10b8723 that
+built release 1.3's base byte for byte and the change on it: setup and hold
+at every corner in both modes, slew and capacitance, clocks, the power
+goal, DRC, LVS, antennas, the grid, IR drop, the rebuilt views and every
+own check on both databases, and on the change's the frozen check against
+release 1.3's base layers. Sign-off's verdict is `SIGNOFF OPEN` for both
+configurations, with the mutants as the only open item.
 
 ![Clock trees of run release-1.3: buffers coloured by size, sg13g2_buf_4 leaves in blue, sg13g2_buf_8 trunk and delay buffers in orange, sg13g2_buf_16 in red and the 62 clock gates in purple](runs/clock_tree.png)
 
 ## Targets
 
-The table gives every target of release 1.3 with the figures of run
-release-1.3. The 120 MHz rows come from the partial run of the same layout
-at 8.333 ns and 16.666 ns, with its workload at 8.333 ns. Runs are listed
-in `runs/runs.rst`, and the record of this one is `runs/release_1_3.rst`.
+The table gives every target of release 1.4 with the figures of run
+release-1.4 on the ECO's database, judged by `signoff/hccc_decoder_eco.toml`.
+The 120 MHz rows come from the partial run of the same database at 8.333 ns
+and 16.666 ns, with its workload at 8.333 ns (`make eco-signoff-120`). Runs
+are listed in `runs/runs.rst`, and the record of this one is
+`runs/release_1_4.rst`. Release 1.3's figures, which the same run
+reproduced on the base, are in `runs/release_1_3.rst`.
 
-| Target | Required | Run release-1.3 | State |
+| Target | Required | Run release-1.4 | State |
 |---|---|---|---|
-| Function | Bit-exact against the model | 10 of 10 bench runs bit-exact on RTL, synthesized and final netlists, at 8.0 ns | Met |
+| Function | Bit-exact against the model | 10 of 10 bench runs bit-exact on the patched RTL, synthesized and final netlists, at 8.0 ns, with the checks of DROPPED and VERSION | Met |
 | Throughput, K = 1,024 at 8 iterations | At most 30,000 cycles | 24,549 cycles (5.2 Mb/s at 125 MHz) | Met |
 | Chain pass-through | Exactly 2 cycles, the same in every instance | 2 cycles for every transfer | Met |
-| Power at 125 MHz | At most 56.0 mW on the workload at typical, routed parasitics, spares included | 55.250 mW (release 1.2: 53.524 mW) | Met |
-| Core clock, setup at slow corner | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.081 ns | Met |
-| 120 MHz grade, setup at slow corner | 8.333 ns on the same layout | WNS +0.414 ns (partial run) | Met |
-| 120 MHz grade, power | Measured on the workload at 8.333 ns | 53.042 mW, static IR drop 0.107% (partial run) | Measured |
+| Power at 125 MHz | At most 56.0 mW on the workload at typical, routed parasitics, spares included | 55.263 mW (release 1.3: 55.250 mW) | Met |
+| Core clock, setup at slow corner | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.072 ns (release 1.3: +0.081 ns) | Met |
+| 120 MHz grade, setup at slow corner | 8.333 ns on the same layout | WNS +0.405 ns (partial run) | Met |
+| 120 MHz grade, power | Measured on the workload at 8.333 ns | 53.055 mW, static IR drop 0.107% (partial run) | Measured |
 | Hold at slow and fast | 0.05 ns uncertainty | WNS +0.051 ns at fast | Met |
 | Slew, capacitance, fanout | Liberty limits at every corner | No pin over | Met |
-| Chain ports | 3.3 ns outside | Inputs setup +1.079 ns, hold +0.133 ns; outputs +3.518 ns, +0.106 ns | Met |
-| AXI4-Lite ports | 9.0 ns of 16.0 ns outside | Inputs setup +0.410 ns, hold +0.051 ns; outputs +1.853 ns, +0.056 ns | Met |
-| Shift mode | 50 ns on both clocks | Setup +23.410 ns, hold +0.051 ns | Met |
-| Core clock insertion delay | At most 2.7 ns at slow, routed | 2.560 ns latest, 2.425 ns mean | Met |
-| SRAM clock advance | 0.8 to 1.2 ns ahead of the registers at slow, routed | 0.968 to 1.070 ns | Met |
+| Chain ports | 3.3 ns outside | Inputs setup +1.081 ns, hold +0.133 ns; outputs +3.515 ns, +0.107 ns | Met |
+| AXI4-Lite ports | 9.0 ns of 16.0 ns outside | Inputs setup +0.406 ns, hold +0.052 ns; outputs +1.853 ns, +0.060 ns | Met |
+| Shift mode | 50 ns on both clocks | Setup +23.406 ns, hold +0.051 ns | Met |
+| Core clock insertion delay | At most 2.7 ns at slow, routed | 2.564 ns latest, 2.426 ns mean | Met |
+| SRAM clock advance | 0.8 to 1.2 ns ahead of the registers at slow, routed | 0.969 to 1.069 ns | Met |
 | Clock slew | Sign-off's 150 ps at register clock pins at typical | 85.4 ps | Met |
-| Routing | No overflow, no DRC | 0 overflow, 0 router violations, no DRC marker in 5,789 s with the full deck (density not checked at block level), LVS clean | Met |
-| Static IR drop | 3% per rail | 0.079% on VDD, 0.111% on VSS at 55.3 mW | Met |
-| Liberty models | Within 50 ps of extracted timing | 372 boundary figures at each of slow, typ and fast, largest difference 0.7 ps | Met |
-| Two abutted instances | Setup and hold at slow and fast at 8.0 ns | Setup 3.940 ns slow, hold 0.369 ns fast; pins meet, nothing overlaps, both notches free | Met |
+| Routing | No overflow, no DRC | 0 router violations, no DRC marker in 3,668 s with the full deck (density not checked at block level), LVS clean | Met |
+| Static IR drop | 3% per rail | 0.079% on VDD, 0.112% on VSS at 55.3 mW | Met |
+| Liberty models | Within 50 ps of extracted timing | 372 boundary figures at each of slow, typ and fast, largest difference 0.6 ps | Met |
+| Two abutted instances | Setup and hold at slow and fast at 8.0 ns | Setup 3.940 ns slow, hold 0.370 ns fast; pins meet, nothing overlaps, both notches free | Met |
 | Footprint | Outline, notch, pins, halos and straps of release 1.0 | Rebuilt LEF equals release 1.0's (`views/hccc_decoder.lef`) | Met |
-| Size | Instances by class; at most 64,000 cells | 29,663 logic and scan cells at placement; routed, 39,828: logic 21,636, scan flip-flops 7,965, clock gates 62, clock tree 1,609, trees of wide nets 2,305, timing and hold repair 3,450, tie 1,283, antenna 555, spares 957, SRAM 6 (fill and decap left out) | Met |
+| Size | Instances by class; at most 64,000 cells | Release 1.3's instances, none added or removed: 39,828 routed, logic 21,636, scan flip-flops 7,965, clock gates 62, clock tree 1,609, trees of wide nets 2,305, timing and hold repair 3,450, tie 1,283, antenna 555, spares 957 (102 in use), SRAM 6 (fill and decap left out); 29,754 logic and scan cells in the patched synthesis | Met |
 | Utilization | 52% at the start of placement, without the spares | 52.07% without the spares, 52.55% with them | Met |
-| Spare reach | Every register within 300 um of each spare kind of its domain, 200 um along one axis | 294 um (194 um) for `clk`, 224 um (141 um) for `s_axi_aclk` | Met |
-| Metal-only ECO | Rehearsed on the release layout, whole sign-off with the same limits | Run rehearsal-5: 114 spares wired, 165 nets routed on Metal1 to Metal4, no clock net; every check passed but the mutants, which its configuration has no pending row for, and every own check passed | Met |
+| Spare reach | Every register within 300 um of each spare kind of its domain, 200 um along one axis | 294 um (194 um) for `clk`, 224 um (141 um) for `s_axi_aclk`, on release 1.3's places | Met |
+| Metal-only ECO | Release 1.4's change on release 1.3's final database, on its spares, with the same limits; no cell inserted, sized or moved | 102 spares wired, 157 nets routed on Metal1 to Metal4, no clock net; the frozen check passed (base layers, clock trees, pins and outline of release 1.3); masks Metal1 to TopMetal1 and their vias changed | Met |
 | Outline | About 1.3:1, notch 30% by 35%, fixed at RTL freeze | 2,138.88 by 1,644.30 um, notch 642.72 by 578.34 um, nothing drawn in it | Met, frozen |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.5% of branches | Met |
+| Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches of the patched RTL | Met |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20, the draw and survivors of release 1.0 | Open (pending) |
 
 The size row counts the routed database's instances by class with
-`scripts/instance_classes.tcl`. The trees of wide nets are the planned
+`scripts/instance_classes.tcl`, which gives the same counts on release
+1.3's and release 1.4's databases. The trees of wide nets are the planned
 buffer trees of the core reset and of every other signal net of over 8
 loads. Of the timing and hold repair, 1,452 buffers serve the scan enable,
 751 are hold delay cells, 796 repeat long wires, 261 mend slew,
 capacitance and setup, and 190 buffer ports. The spares are 90 scan
-flip-flops and 867 gates, delay cells, diodes and tie cells
-(`views/release_1_3/hccc_decoder_spares.csv`).
+flip-flops and 867 gates, delay cells, diodes and tie cells, and the
+release's spare map marks the 102 in use (`views/hccc_decoder_spares.csv`).
 
 ## Building
 
@@ -108,35 +116,83 @@ The test command is `.ci/run`, which runs
 the flow through placement with its checks (`make ci-flow`), the early
 sign-off on the placed database, and `make check-floorplan`.
 
-## Release 1.4, trial
+## Release 1.4
 
 Release 1.4 adds a count of dropped frames (STATUS.DROPPED) and reads
-ID.VERSION as 0x02, as a metal-only ECO on release 1.3's final database:
-every mask below Metal1 and every cell's place and master stay release
-1.3's (specification, section 11.1). The change is a patch to copies of
-the RTL and the bench in `eco/`, and a netlist of spare kinds written
-against release 1.3's nets and pinned by cluster, which the ECO stage
-proves equal to the patched synthesis before it wires it. DROPPED changes
-one cycle after the drop, since the drop event is registered first.
+ID.VERSION as 0x02, as a metal-only ECO on release 1.3's final database
+(specification, section 11.1, and interface document, section 3). The change
+is a patch to copies of the RTL and the bench in `eco/`, and a netlist of
+spare kinds written against release 1.3's nets and pinned by cluster,
+which the ECO stage proves equal to the patched synthesis before it wires
+it. DROPPED changes one cycle after the drop, since the drop event is
+registered first.
 
-The trial (`runs/release_1_4_trial.rst`) rebuilt release 1.3's base from
-commit c820bfe byte for byte (run base-1.3) and ran the change on it four
-times. Runs dropped-1 to dropped-3 missed setup on the drop event's path,
-by 14.6 ns with ABC's mapping spread over nine clusters and by 1.5 ns
-with the gates pinned, and run dropped-4 (commit e51f50b), with the drop
-event registered, took 102 spares in seven clusters and routed 157 nets on
-Metal1 to Metal4, no clock net among them. Two of those nets lose wires on
-Metal5 and TopMetal1, so the masks from Metal1 to TopMetal1 change. Its whole sign-off passed
-every check but the function checks, which had run the bench of the first
-RTL patch, and a second run of those with the bench of the registered count
-passed them all but the mutants, which stay pending at 25 of 30 as in
-every release. DRC with the full deck, LVS, antennas and the frozen check
-passed. Setup is +0.072 ns at slow on the base's worst path and at least
-+0.98 ns on the new paths, hold +0.051 ns at fast, and power 55.263 mW at
-125 MHz and 53.055 mW at 120 MHz. Every own check passed.
-Release 1.4 is not released: the release run from a fresh clone must
-reproduce the trial's DEF, GDS and views, and its figures will fill the
-target table.
+Release 1.4 is the layout of run release-1.4, one uninterrupted `make
+signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"` in a fresh clone of commit
+10b8723 beside the specification's locked limits, with an empty home folder
+and nothing pulled into the clone during the run, which took 2 h 28 min.
+It built release 1.3's base, whose GDS and twelve views equal release
+1.3's sums below, and ran the base's sign-off beside the ECO, the ECO's
+views and its sign-off. The base gave `SIGNOFF OPEN hccc_decoder (not
+signed off): 29 passed; open: mutants; not applicable: frozen, levels,
+faults, record`, and the ECO `SIGNOFF OPEN hccc_decoder_eco (not signed
+off): 30 passed; open: mutants; not applicable: levels, faults, record`,
+the frozen check, the patched bench, DRC with the full deck and LVS among
+its passes. Every own check passed on both databases.
+
+The release runs then judged the same build with `signoff run ...
+--release`, each configuration into a folder of its own and side by side.
+They gave `SIGNOFF FAIL hccc_decoder (not signed off): 30 passed; failed:
+mutants; not applicable: frozen, levels, faults` and `SIGNOFF FAIL
+hccc_decoder_eco (not signed off): 31 passed; failed: mutants; not
+applicable: levels, faults`, so release 1.4 is not signed off, as release
+1.3 was not. Everything else passed, including the power goal, the
+rebuilt views, the frozen check, DRC with the kit's main deck and the
+record. `make eco-signoff-120` then timed the 120 MHz grade on the ECO's
+database: `SIGNOFF PARTIAL hccc_decoder_eco-120` with slack, clocks,
+electrical rules, power and IR drop passed: setup +0.405 ns at slow, hold
++0.051 ns at fast, 53.055 mW and a worst drop of 0.107% (release 1.3:
++0.414 ns and 53.042 mW).
+
+The ECO's final DEF, GDS and every view equal those of run dropped-4, the
+trial on release 1.3's rebuilt base (`runs/release_1_4_trial.rst`), byte
+for byte. The trial ran the change four times: runs dropped-1 to dropped-3
+missed setup on the drop event's path, by 14.6 ns with ABC's mapping
+spread over nine clusters and by 1.5 ns with the gates pinned, and run
+dropped-4 registered the drop event. The change took 102 spares in seven
+clusters and routed 157 nets on Metal1 to Metal4, no clock net among them.
+Two of those nets lose wires on Metal5 and TopMetal1, so the masks from
+Metal1 to TopMetal1 change with their vias. Setup fell from +0.081 ns to
++0.072 ns on the base's worst path, a clock-gate enable path that the
+change passes beside, and every new path has at least +0.98 ns by the
+flow's timing. The change adds 0.013 mW.
+
+| View | SHA-256 |
+|---|---|
+| `hccc_decoder.gds` | `f86f40902712c352d954995c9ba233d0466bdec262388cfcc217f2b13c6c7e9c` |
+| `hccc_decoder.lef` | `a7b1e54db4c9c6f49d2e3b67e0bfee2997ea4f66c6ce10c14ad3acd2480380a5` |
+| `hccc_decoder.v` | `5a1c8ba7fcf62186527e1012f4a89a7f1d4fe43dc0dc3bd252e5bf250b5569f6` |
+| `hccc_decoder_slow.lib` | `063ec33e0ec3f475817ae2af99cdc4ced4149691b1d30c97155180e690215b38` |
+| `hccc_decoder_typ.lib` | `faeae9626857ff45ad9e45bd259d36728c1014199388104d91e9ad46206e5d76` |
+| `hccc_decoder_fast.lib` | `7da5c5bc2ee207cc8eaad950d836a324d52d60096aeca04c91fc6809550ed4f3` |
+| `hccc_decoder_slow.spef` | `24746de681875855faed3238d422070db5b28a44deb61b8c29f40363b0484679` |
+| `hccc_decoder_typ.spef` | `2f9e60da489b14a13a044c214df8b84a2345569dc09037d1b6649485d06c38a0` |
+| `hccc_decoder_fast.spef` | `c43ca00894eb9e21ea35268ddbdd932caeafcc6017543945c4e4b3808873ac96` |
+| `hccc_decoder.sdc` | `7ac9bb4f1a9dbb8a2dbf065a4a8be26aada3c0eb971790a696ae96c1f1a0c11a` |
+| `hccc_decoder_shift.sdc` | `18359c62edb210c063b216c199a763a97d256bb69546e0a4965a8f4c745eb20f` |
+| `hccc_decoder_spares.csv` | `da8b3d7fc9889e20fb415f0c3fbd79a550bcc4e44881ed4213eef9f445f954a8` |
+
+The LEF, the three Liberty models, the SDC of both modes and the spare map
+are also kept in `views/`, and the ECO configuration's sign-off checks
+that each rebuilt view equals them. The LEF is release 1.0's, unchanged.
+The GDS, netlist and SPEF stay build products. The integration notes
+(section 9.1) say what the top takes again.
+
+The release has one open item, with its figure and cause:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Mutants | 25 of 30 caught, 26 needed, in both configurations | The ECO's sign-off draws from the patched RTL, and its draw is the base's, with the same five survivors in logic that the change leaves as it is. None falls in the new logic. The base's row gives the three attempts on them (`signoff/pending`) |
 
 ## Release 1.3
 
@@ -153,6 +209,11 @@ not applicable: frozen, levels, faults`, so release 1.3 is not signed off,
 as release 1.2 was not. Everything else passed, including the power goal,
 the rebuilt views, DRC with the kit's main deck and the record.
 
+Release 1.3 stays buildable from later commits: `make signoff` builds it as
+release 1.4's base, and run release-1.4 rebuilt its GDS and every view byte
+for byte from commit 10b8723, where the base configuration
+(`signoff/hccc_decoder.toml`) judges them against `views/release_1_3/`.
+
 `make signoff-120` then timed the 120 MHz grade on the same build, with
 power and IR drop measured on the workload at 8.333 ns. It gave `SIGNOFF
 PARTIAL hccc_decoder-120` with slack, clocks, electrical rules, power and
@@ -161,7 +222,8 @@ and a worst drop of 0.107%.
 
 The release's final DEF, GDS and every view equal those of run
 spare-trial, the trial build whose Liberty models, constraints and spare
-map are kept in `views/` and on whose database the ECO was rehearsed. The
+map are kept in `views/release_1_3/` and on whose database the ECO was
+rehearsed. The
 spares add 1.73 mW, of which 0.46 mW is the spare flip-flops' and 0.84 mW
 the clock tree's for their 90 sinks. Setup keeps 0.081 ns, on a clock-gate
 enable path.
@@ -182,7 +244,7 @@ enable path.
 | `hccc_decoder_spares.csv` | `1be95f78e56ee5202972644f155932641ffe696ac25a1a8c3b3fa4fecccdd4b7` |
 
 The LEF, the three Liberty models, the SDC of both modes and the spare map
-are also kept in `views/`, and sign-off checks that each rebuilt view
+are also kept in `views/release_1_3/`, and sign-off checks that each rebuilt view
 equals them. The GDS, netlist and SPEF stay build products.
 
 The release has one open item, with its figure and cause:
