@@ -754,3 +754,15 @@ eco-signoff-120: $(METAL_GDS)
 	    -D workload="test=workload +period_ns=8.333" --out $(METAL_120_OUT) \
 	    > $(METAL_120_OUT).log 2>&1 || { tail -n 1 $(METAL_120_OUT).log; exit 1; }
 	tail -n 1 $(METAL_120_OUT).log
+
+# Picture of the change: spares in use and the wires of the nets routed again
+METAL_PNG := $(METAL_DIR)/final/hccc_decoder_change.png
+
+.PHONY: eco-picture
+eco-picture: $(METAL_PNG)
+
+$(METAL_PNG): $(METAL_GDS) $(FINAL_DEF) scripts/eco_image.py scripts/layout_picture.py
+	$(MAKE) --no-print-directory $(METAL_DIR)/views/hccc_decoder_spares.csv $(METAL_VARS)
+	klayout -zz -r scripts/eco_image.py -rd def_file=$(METAL_DEF) -rd start_def=$(FINAL_DEF) \
+	    -rd spare_map=$(METAL_DIR)/views/hccc_decoder_spares.csv -rd image=$@ -rd width=1400 \
+	    -rd lefs="$(LEFS)"

@@ -87,6 +87,19 @@ repeats the trial's:
    antenna pass 1: 0 routing markers, 0 at outputs of spares in use, 0 held
      signal nets in the way, 0 gates over the antenna ratio on the routed nets
 
+``make eco-picture`` draws the change (``release_1_4_change.png``): the
+spares in use, and the wires of every net whose routing in the final DEF
+differs from the base's, 159 nets in 2,829 segments on Metal2 to Metal4.
+Most lie between clusters 01 to 03 in the south and clusters 07 and 08
+above them. The long vertical run is the scan link from
+``spare_flop_07_1``, now in use, to the next flip-flop of its chain, and
+the run east of C1 is the held net ``u_e3.u_sram.write_addr[8]``, routed
+again with the spare diode ``spare_diode_16_1`` joined to it. These are the
+two nets that lost wires on Metal5 and TopMetal1.
+
+.. image:: release_1_4_change.png
+   :width: 100%
+
 4 The ECO's sign-off
 ====================
 

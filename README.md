@@ -106,6 +106,7 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make eco-metal` | The metal-only ECO of `eco/` (release 1.4's STATUS.DROPPED and ID.VERSION) on the final database, in `build/eco_metal/` |
 | `make eco-signoff` | The ECO's views, its sign-off (`signoff/hccc_decoder_eco.toml`, in `build/signoff-eco/`) and the own checks on its database |
 | `make eco-signoff-120` | The 120 MHz grade on the ECO's database, in `build/signoff-eco-120/` |
+| `make eco-picture` | The picture of the change on the ECO's database: spares in use and the wires of the nets routed again |
 | `make eco-trial` | The rehearsals' trial patch, which leaves the function equal, in `build/eco_trial/` |
 | `make signoff-120` | The 120 MHz grade on the same layout: slack, clocks, electrical rules, and power and IR drop on the workload at 8.333 ns, in `build/signoff-120/` |
 | `python3 model/gen_cases.py` | Bench cases in `tests/cases/` from the model |
@@ -166,6 +167,8 @@ Metal1 to TopMetal1 change with their vias. Setup fell from +0.081 ns to
 +0.072 ns on the base's worst path, a clock-gate enable path that the
 change passes beside, and every new path has at least +0.98 ns by the
 flow's timing. The change adds 0.013 mW.
+
+![Release 1.4's change on release 1.3's layout (run release-1.4): the 102 spares in use in yellow, the free spares of the 27 clusters in grey, and the wires of the 159 nets routed again on Metal2 (green), Metal3 (red) and Metal4 (purple), drawn wider than they are](runs/release_1_4_change.png)
 
 | View | SHA-256 |
 |---|---|
