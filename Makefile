@@ -347,31 +347,69 @@ VIEW_LIBS    := $(foreach c,$(VIEW_CORNERS),$(VIEWS)/hccc_decoder_$(c).lib)
 views: $(VIEW_FILES) $(VIEW_LIBS) $(VIEWS)/hccc_decoder_shift.sdc $(VIEWS)/hccc_decoder.gds \
        $(VIEWS)/hccc_decoder_spares.csv
 
-$(VIEW_FILES) &: $(HANDOFF_ODB) flow/views.tcl flow/report.tcl flow/corners.tcl scripts/abstract_lef.py constraints/func.sdc constraints/common.sdc
+# The views' stamps sit beside them, since VIEWS names the ECO's folder too.
+VIEW_STAMPS := $(VIEWS)/stamps
+
+$(VIEW_STAMPS)/%.sha: FORCE
+	$(shell mkdir -p $(@D))$(file >$(@:.sha=.command),$(call stage_command,views_$(firstword $(subst -, ,$*))))
+	@scripts/input_hash.sh $@ $(@:.sha=.command) $(filter-out FORCE,$^)
+
+$(VIEW_STAMPS)/main.sha: $(HANDOFF_ODB) flow/views.tcl flow/report.tcl flow/corners.tcl scripts/abstract_lef.py \
+                         constraints/func.sdc constraints/common.sdc
+
+define views_main_recipe
 	@mkdir -p $(VIEWS)/work
 	VIEWS_ODB=$(HANDOFF_ODB) VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl > $(VIEWS)/work/views.log 2>&1
 	python3 scripts/abstract_lef.py $(VIEWS)/work/abstract.lef $(VIEWS)/work/outline.json $(VIEWS)/hccc_decoder.lef
+endef
+views_main_uses := OPENROAD THREADS
+
+$(VIEW_FILES) &: $(VIEW_STAMPS)/main.sha
+	$(views_main_recipe)
 
 # Each corner in a session of its own
-$(VIEWS)/hccc_decoder_%.lib: $(VIEWS)/hccc_decoder_%.spef $(VIEWS)/work/model.sdc flow/views_liberty.tcl
+$(foreach c,$(VIEW_CORNERS),$(VIEW_STAMPS)/liberty-$(c).sha): $(VIEW_STAMPS)/liberty-%.sha: \
+    $(VIEWS)/hccc_decoder_%.spef $(VIEWS)/work/model.sdc $(HANDOFF_ODB) flow/views_liberty.tcl
+
+define views_liberty_recipe
 	VIEWS_ODB=$(HANDOFF_ODB) VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$* \
 	    $(OPENROAD) flow/views_liberty.tcl > $(VIEWS)/work/liberty_$*.log 2>&1
 	test -s $@
+endef
+views_liberty_uses := OPENROAD THREADS
+
+$(VIEWS)/hccc_decoder_%.lib: $(VIEW_STAMPS)/liberty-%.sha
+	$(views_liberty_recipe)
 
 # Shift mode, beside the functional hccc_decoder.sdc
-$(VIEWS)/hccc_decoder_shift.sdc: $(VIEWS)/hccc_decoder_typ.spef flow/views_sdc.tcl constraints/shift.sdc constraints/common.sdc
+$(VIEW_STAMPS)/shift.sha: $(VIEWS)/hccc_decoder_typ.spef $(HANDOFF_ODB) flow/views_sdc.tcl constraints/shift.sdc \
+                          constraints/common.sdc
+
+define views_shift_recipe
 	VIEWS_ODB=$(HANDOFF_ODB) VIEWS_DIR=$(VIEWS) VIEWS_MODE=shift \
 	    $(OPENROAD) flow/views_sdc.tcl > $(VIEWS)/work/sdc_shift.log 2>&1
 	test -s $@
+endef
+views_shift_uses := OPENROAD THREADS
+
+$(VIEWS)/hccc_decoder_shift.sdc: $(VIEW_STAMPS)/shift.sha
+	$(views_shift_recipe)
 
 $(VIEWS)/hccc_decoder.gds: $(HANDOFF_GDS)
 	cp $< $@
 
 # Spare cells by name, master, place, clock and tie cells
-$(VIEWS)/hccc_decoder_spares.csv: $(HANDOFF_ODB) scripts/spare_map.tcl flow/spares.tcl
+$(VIEW_STAMPS)/spares.sha: $(HANDOFF_ODB) scripts/spare_map.tcl flow/spares.tcl
+
+define views_spares_recipe
 	@mkdir -p $(VIEWS)/work
 	SPARE_ODB=$(HANDOFF_ODB) SPARE_MAP=$@ $(OPENROAD) scripts/spare_map.tcl > $(VIEWS)/work/spares.log 2>&1 \
 	    || { grep -E '^(FAIL|Error)' $(VIEWS)/work/spares.log; rm -f $@; exit 1; }
+endef
+views_spares_uses := OPENROAD
+
+$(VIEWS)/hccc_decoder_spares.csv: $(VIEW_STAMPS)/spares.sha
+	$(views_spares_recipe)
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -643,7 +643,9 @@ testbench's run list.
        unchanged Makefile reran nothing. Run base-1.3 rebuilt release 1.3's
        GDS and views byte for byte with the stamps before the change, and
        run release-1.4 rebuilt them byte for byte from a fresh clone with
-       the new ones
+       the new ones. The views' rules took stamps after it, and rebuilt
+       all 24 views of both folders byte-equal in a scratch copy of its
+       build
 
    * - H5
      - The pass-through rule of R31 can be read two ways: exactly 2 cycles

@@ -225,7 +225,22 @@ chain inputs +1.414 and +0.133 ns, chain outputs +3.848 and +0.107 ns,
 AXI4-Lite inputs +1.072 and +0.052 ns, AXI4-Lite outputs +2.519 and
 +0.060 ns, setup at slow and hold at fast.
 
-7 What stands
+7 Stamps of the views
+=====================
+
+The stage stamps cover synthesis to the GDS and the ECO stage, but the
+views' rules compared dates. In a scratch copy of this run's build under a
+fresh checkout, where every source is newer than the build, ``make
+eco-picture`` rebuilt the ECO's spare map, byte-equal, although nothing
+had changed. The views now take stamps like the stages, one for the main
+views, one for each corner's Liberty model, one for the shift SDC and one
+for the spare map, in a ``stamps`` folder beside them. In another scratch
+copy of the build, ``make views`` for the base and for the ECO rebuilt all
+24 views once, byte-equal to this run's, a second call did nothing, a
+touch of the view scripts did nothing, and an edit of
+``flow/views_sdc.tcl`` redid the shift SDC alone.
+
+8 What stands
 =============
 
 Release 1.4 is the ECO's database of this run. Every target of release
