@@ -7,9 +7,19 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 THREADS ?= 8
-RTL     ?= $(sort $(wildcard rtl/*.v))
 
-BUILD         := build/flow
+# The frozen sources, and the copies that a build synthesizes
+SOURCE_RTL := $(sort $(wildcard rtl/*.v))
+RTL        ?= $(SOURCE_RTL)
+
+# Build folder and floorplan settings. The notched macro builds under build
+# with flow/floorplan_settings.tcl, and the compact derivative under
+# build/compact with flow/compact_settings.tcl (make compact-TARGET).
+OUT      ?= build
+SETTINGS ?= flow/floorplan_settings.tcl
+export FLOORPLAN_SETTINGS := $(SETTINGS)
+
+BUILD         := $(OUT)/flow
 RESULTS       := $(BUILD)/results
 LOGS          := $(BUILD)/logs
 REPORTS       := $(BUILD)/reports
@@ -17,9 +27,9 @@ HASHES        := $(BUILD)/hashes
 ORFS_WORK     := $(BUILD)/orfs
 ORFS_RESULTS  := $(ORFS_WORK)/results/ihp-sg13g2/hccc_decoder/base
 
-SYNTH_NETLIST := build/synth/hccc_decoder.synth.v
-FLOORPLAN_ODB := build/floorplan/hccc_decoder.odb
-PLACED_ODB    := build/place/hccc_decoder.odb
+SYNTH_NETLIST := $(OUT)/synth/hccc_decoder.synth.v
+FLOORPLAN_ODB := $(OUT)/floorplan/hccc_decoder.odb
+PLACED_ODB    := $(OUT)/place/hccc_decoder.odb
 
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -32,7 +42,7 @@ FAST_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
 SDC           := constraints/flow.sdc constraints/common.sdc
-STAGE_COMMON  := flow/load.tcl flow/corners.tcl flow/common.tcl flow/detail_place.tcl flow/floorplan_settings.tcl $(SDC) \
+STAGE_COMMON  := flow/load.tcl flow/corners.tcl flow/common.tcl flow/detail_place.tcl $(SETTINGS) $(SDC) \
                  $(LEFS) $(SLOW_LIBS) $(FAST_LIBS)
 
 export THREADS
@@ -78,7 +88,7 @@ define synth_recipe
 	$(ORFS) clean_synth > /dev/null
 	$(call timed,TMPDIR=/tmp $(ORFS) synth > $(LOGS)/1_synth.log 2>&1,synth)
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	python3 scripts/cell_count.py $@ $(SLOW_LIBS) | tee build/synth/cell_count.txt
+	python3 scripts/cell_count.py $@ $(SLOW_LIBS) | tee $(@D)/cell_count.txt
 endef
 synth_uses := ORFS timed THREADS
 
@@ -149,18 +159,18 @@ check-floorplan: $(PLACED_ODB) $(FLOORPLAN_ODB)
 ci-flow: check-flow
 
 clean:
-	rm -rf $(BUILD) build/synth build/floorplan build/place
+	rm -rf $(BUILD) $(OUT)/synth $(OUT)/floorplan $(OUT)/place
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
-CTS_ODB      := build/cts/hccc_decoder.odb
-ROUTED_ODB   := build/route/hccc_decoder.odb
-ECO_ODB      := build/eco/hccc_decoder.odb
-FINAL_ODB    := build/final/hccc_decoder.odb
-FINAL_DEF    := build/final/hccc_decoder.def
-FINAL_GDS    := build/final/hccc_decoder.gds
+CTS_ODB      := $(OUT)/cts/hccc_decoder.odb
+ROUTED_ODB   := $(OUT)/route/hccc_decoder.odb
+ECO_ODB      := $(OUT)/eco/hccc_decoder.odb
+FINAL_ODB    := $(OUT)/final/hccc_decoder.odb
+FINAL_DEF    := $(OUT)/final/hccc_decoder.def
+FINAL_GDS    := $(OUT)/final/hccc_decoder.gds
 PNR_COMMON   := $(STAGE_COMMON) flow/report.tcl flow/spares.tcl
 
 .PHONY: cts global-route route eco final gds
@@ -312,9 +322,9 @@ $(FINAL_GDS): $(HASHES)/gds.sha
 # Pictures of macros, notch, pins and placed cells, of the clock-tree
 # buffers and gates by cell size, and of the spare cells by kind, with no
 # routing
-FLOORPLAN_PNG  := build/final/hccc_decoder_floorplan.png
-CLOCK_TREE_PNG := build/final/hccc_decoder_clock_tree.png
-SPARE_PNG      := build/final/hccc_decoder_spares.png
+FLOORPLAN_PNG  := $(OUT)/final/hccc_decoder_floorplan.png
+CLOCK_TREE_PNG := $(OUT)/final/hccc_decoder_clock_tree.png
+SPARE_PNG      := $(OUT)/final/hccc_decoder_spares.png
 
 .PHONY: picture
 picture: $(FLOORPLAN_PNG) $(CLOCK_TREE_PNG) $(SPARE_PNG)
@@ -335,9 +345,9 @@ $(SPARE_PNG): $(FINAL_ODB) scripts/spare_image.py scripts/layout_picture.py
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS        := build/views
-HANDOFF_ODB  := build/final/hccc_decoder.odb
-HANDOFF_GDS  := build/final/hccc_decoder.gds
+VIEWS        := $(OUT)/views
+HANDOFF_ODB  := $(OUT)/final/hccc_decoder.odb
+HANDOFF_GDS  := $(OUT)/final/hccc_decoder.gds
 VIEW_CORNERS := slow typ fast
 VIEW_FILES   := $(VIEWS)/hccc_decoder.lef $(VIEWS)/hccc_decoder.v $(VIEWS)/hccc_decoder.sdc \
                 $(VIEWS)/work/model.sdc $(foreach c,$(VIEW_CORNERS),$(VIEWS)/hccc_decoder_$(c).spef)
@@ -354,7 +364,7 @@ $(VIEW_STAMPS)/%.sha: FORCE
 	$(shell mkdir -p $(@D))$(file >$(@:.sha=.command),$(call stage_command,views_$(firstword $(subst -, ,$*))))
 	@scripts/input_hash.sh $@ $(@:.sha=.command) $(filter-out FORCE,$^)
 
-$(VIEW_STAMPS)/main.sha: $(HANDOFF_ODB) flow/views.tcl flow/report.tcl flow/corners.tcl scripts/abstract_lef.py \
+$(VIEW_STAMPS)/main.sha: $(HANDOFF_ODB) flow/views.tcl flow/report.tcl flow/corners.tcl scripts/abstract_lef.py $(SETTINGS) \
                          constraints/func.sdc constraints/common.sdc
 
 define views_main_recipe
@@ -459,12 +469,12 @@ signoff-120: $(FINAL_GDS) views
 
 # The checks run on what exists and build nothing. Without the final database
 # the layout checks take the newest one, and the view checks fail.
-CHECKS        := build/checks
+CHECKS        := $(OUT)/checks
 OWN_CHECKS    := check-utilization check-xprop check-scan check-passthrough check-clock \
                  check-liberty check-abutment check-layout check-spares
 HAVE_FINAL     = $(wildcard $(HANDOFF_ODB))
-LATEST_ODB     = $(firstword $(wildcard $(HANDOFF_ODB) build/eco/hccc_decoder.odb \
-                 build/route/hccc_decoder.odb build/cts/hccc_decoder.odb) $(PLACED_ODB))
+LATEST_ODB     = $(firstword $(wildcard $(HANDOFF_ODB) $(OUT)/eco/hccc_decoder.odb \
+                 $(OUT)/route/hccc_decoder.odb $(OUT)/cts/hccc_decoder.odb) $(PLACED_ODB))
 SCAN_NETLIST   = $(if $(HAVE_FINAL),$(VIEWS)/hccc_decoder.v,$(CHECKS)/scan/hccc_decoder.v)
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -522,7 +532,7 @@ check-abutment:
 
 check-layout:
 	@mkdir -p $(CHECKS)
-	$(LAYOUT_PYTHON) scripts/check_layout.py --gds $(HANDOFF_GDS) --lef $(VIEWS)/hccc_decoder.lef \
+	$(LAYOUT_PYTHON) scripts/check_layout.py --gds $(HANDOFF_GDS) --lef $(VIEWS)/hccc_decoder.lef --settings $(SETTINGS) \
 	    2>&1 | tee $(CHECKS)/$@.log
 
 check-spares:
@@ -567,7 +577,7 @@ METAL_SETTINGS  ?= eco/dropped.tcl
 # Spare clusters within reach of the change, whose gates the mapping is
 # held to (specification, section 11)
 METAL_CLUSTERS  ?= 6
-METAL_DIR       ?= build/eco_metal
+METAL_DIR       ?= $(OUT)/eco_metal
 METAL_STAMPS    := $(METAL_DIR)/stamps
 METAL_WORK      := $(METAL_DIR)/work
 METAL_SYNTH     := $(METAL_DIR)/hccc_decoder.synth.v
@@ -575,14 +585,14 @@ METAL_DESIGN    := $(METAL_DIR)/design.json
 METAL_ODB       := $(METAL_DIR)/final/hccc_decoder.odb
 METAL_DEF       := $(METAL_DIR)/final/hccc_decoder.def
 METAL_GDS       := $(METAL_DIR)/final/hccc_decoder.gds
-METAL_RTL       := $(patsubst rtl/%,$(METAL_DIR)/rtl/%,$(RTL))
+METAL_RTL       := $(patsubst rtl/%,$(METAL_DIR)/rtl/%,$(SOURCE_RTL))
 METAL_OUT       ?= build/signoff-eco
 # The change starts from the base's final database and DEF under names of
 # their own, since the ECO's views and checks run with HANDOFF_ODB and
 # FINAL_DEF set to the ECO's database, and the stage must not then take
 # its own result for its start.
-METAL_BASE_ODB  := build/final/hccc_decoder.odb
-METAL_BASE_DEF  := build/final/hccc_decoder.def
+METAL_BASE_ODB  := $(OUT)/final/hccc_decoder.odb
+METAL_BASE_DEF  := $(OUT)/final/hccc_decoder.def
 
 .PHONY: eco-sources eco-synth eco-metal eco-signoff eco-trial
 
@@ -594,14 +604,14 @@ $(METAL_STAMPS)/%.sha: FORCE
 # them for the ECO's sign-off
 eco-sources: $(METAL_DESIGN)
 
-$(METAL_STAMPS)/sources.sha: $(RTL) tb/hccc_decoder_tb.sv design.json $(METAL_PATCH) $(METAL_TB_PATCH)
+$(METAL_STAMPS)/sources.sha: $(SOURCE_RTL) tb/hccc_decoder_tb.sv design.json $(METAL_PATCH) $(METAL_TB_PATCH)
 
 define metal_sources_recipe
 	rm -rf $(METAL_DIR)/rtl $(METAL_DIR)/tb
 	mkdir -p $(METAL_DIR)/tb
 	cp -r rtl $(METAL_DIR)/rtl
 	cp tb/hccc_decoder_tb.sv $(METAL_DIR)/tb/
-	patch -s -p1 -d $(METAL_DIR) < $(METAL_PATCH)
+	$(foreach patch,$(METAL_PATCH),patch -s -p1 -d $(METAL_DIR) < $(patch);)
 	$(if $(METAL_TB_PATCH),patch -s -p1 -d $(METAL_DIR) < $(METAL_TB_PATCH))
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	    design["files"] = ["$(METAL_DIR)/" + name for name in design["files"]]; \
@@ -615,7 +625,7 @@ $(METAL_DESIGN): $(METAL_STAMPS)/sources.sha
 
 eco-synth: $(METAL_SYNTH)
 
-$(METAL_STAMPS)/synth.sha: $(METAL_DESIGN) $(RTL) $(METAL_PATCH) flow/config.mk flow/synth.tcl $(SDC) $(SLOW_LIBS)
+$(METAL_STAMPS)/synth.sha: $(METAL_DESIGN) $(SOURCE_RTL) $(METAL_PATCH) flow/config.mk flow/synth.tcl $(SDC) $(SLOW_LIBS)
 
 define metal_synth_recipe
 	rm -rf $(METAL_DIR)/orfs
@@ -762,7 +772,7 @@ $(METAL_GDS): $(METAL_ODB)
 
 # The rehearsals' trial patch, in a folder of its own
 eco-trial:
-	$(MAKE) --no-print-directory eco-metal METAL_DIR=build/eco_trial METAL_PATCH=eco/trial.patch \
+	$(MAKE) --no-print-directory eco-metal METAL_DIR=$(OUT)/eco_trial METAL_PATCH=eco/trial.patch \
 	    METAL_TB_PATCH= METAL_CHANGE= METAL_REGISTERS=eco/trial.registers METAL_SETTINGS=eco/trial.tcl \
 	    METAL_CLUSTERS=
 
@@ -804,3 +814,41 @@ $(METAL_PNG): $(METAL_GDS) $(FINAL_DEF) scripts/eco_image.py scripts/layout_pict
 	klayout -zz -r scripts/eco_image.py -rd def_file=$(METAL_DEF) -rd start_def=$(FINAL_DEF) \
 	    -rd spare_map=$(METAL_DIR)/views/hccc_decoder_spares.csv -rd image=$@ -rd width=1400 \
 	    -rd lefs="$(LEFS)"
+
+# ------------------------------------------------------------------------------
+# Compact derivative
+# ------------------------------------------------------------------------------
+
+# Release 1.4's function, the RTL and bench with the ECO's patches applied
+# to copies, hardened again from the RTL as a plain rectangle with settings
+# and a build folder of its own. Every target above runs on it as
+# make compact-TARGET, the whole build and sign-off as make compact-signoff.
+COMPACT_DIR     := build/compact
+COMPACT_SOURCES := $(COMPACT_DIR)/sources
+COMPACT_OUT     ?= $(COMPACT_DIR)/signoff
+# The derivative's thread count is pinned apart from the notched macro's, so
+# that both builds run side by side within the machine's 15 cores.
+COMPACT_THREADS ?= 6
+COMPACT_VARS    := OUT=$(COMPACT_DIR) SETTINGS=flow/compact_settings.tcl THREADS=$(COMPACT_THREADS) \
+                   RTL="$(patsubst rtl/%,$(COMPACT_SOURCES)/rtl/%,$(SOURCE_RTL))" \
+                   SIGNOFF_DIR=$(COMPACT_OUT) XPROP_PATCH=eco/dropped_rtl.patch
+
+.PHONY: compact-sources compact-signoff compact-signoff-run
+compact-sources:
+	$(MAKE) --no-print-directory eco-sources METAL_DIR=$(COMPACT_SOURCES) \
+	    METAL_PATCH=eco/dropped_rtl.patch METAL_TB_PATCH=eco/dropped_tb.patch
+
+# The derivative's sign-off and the own checks on its database and views,
+# whatever the command gives
+compact-signoff: compact-sources
+	$(MAKE) --no-print-directory compact-signoff-run $(COMPACT_VARS)
+
+compact-signoff-run: $(FINAL_GDS) views
+	@status=0; \
+	signoff run signoff/hccc_decoder_compact.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_DIR).log; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+compact-%: compact-sources
+	$(MAKE) --no-print-directory $* $(COMPACT_VARS)

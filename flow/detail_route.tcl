@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/load.tcl
-source flow/floorplan_settings.tcl
+source $::env(FLOORPLAN_SETTINGS)
 source flow/common.tcl
 source flow/report.tcl
 

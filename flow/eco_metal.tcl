@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/load.tcl
-source flow/floorplan_settings.tcl
+source $::env(FLOORPLAN_SETTINGS)
 source flow/common.tcl
 source flow/report.tcl
 package require json
@@ -200,6 +200,27 @@ if {[info exists ::env(ECO_DIODE_PINS)] && [file exists $::env(ECO_DIODE_PINS)]}
     }
 }
 
+# A spare flip-flop behind its cluster's clock gate takes the clock once the
+# gate's enable leaves scan_en for the cluster's tie-high. The gate's test
+# enable stays on scan_en.
+proc open_spare_clock {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq "" || ![string match spare_*clock_gate_* [$driver getName]]} return
+    set enable [$driver findITerm GATE]
+    if {[tie_level [$enable getNet]] eq "high"} return
+    $enable disconnect
+    $enable connect [cluster_tie_net $driver 1]
+    puts "[$driver getName] enabled for [$flop getName]"
+}
+
 # ------------------------------------------------------------------------------
 # New registers on spare flip-flops
 # ------------------------------------------------------------------------------
@@ -221,6 +242,7 @@ foreach {name original kind} $eco_copies {
     }
     set spare [take_spare $kind $x $y [expr {$name in $eco_farthest}]]
     untie $spare
+    open_spare_clock $spare
     # A reset net of the original, one that no tie cell drives, goes to the copy too.
     set reset [expr {$source eq "" ? "NULL" : [[$source findITerm RESET_B] getNet]}]
     set tied 0

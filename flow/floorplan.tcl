@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/load.tcl
-source flow/floorplan_settings.tcl
+source $::env(FLOORPLAN_SETTINGS)
 source flow/common.tcl
 
 load_stage $::env(SYNTH_NETLIST)
@@ -93,37 +93,40 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # Notch
 # ------------------------------------------------------------------------------
 
-# The notch is widened to the site and row grid, so that it covers the
-# planned 30% by 35% and a little more. Its routing blockages stand back by
-# the Metal1 spacing to a wide shape (0.6 um) beyond the rails of the rows
-# beside it, which pdngen would otherwise cut.
-set notch_gap [expr {$rail_width / 2 + 0.6}]
-set notch_x0  [expr {$core_x0 + $site_width * floor(($die_width * (1 - $notch_width_part) - $notch_gap - $core_x0) / $site_width)}]
-set notch_y0  [expr {$core_y0 + $row_height * floor(($die_height * (1 - $notch_height_part) - $notch_gap - $core_y0) / $row_height)}]
-set notch     [list $notch_x0 $notch_y0 $die_width $die_height]
-set notch_obstruction [list [expr {$notch_x0 + $notch_gap}] [expr {$notch_y0 + $notch_gap}] $die_width $die_height]
+# A plain rectangle has none.
+if {$outline_kind eq "notched"} {
+    # The notch is widened to the site and row grid, so that it covers the
+    # planned 30% by 35% and a little more. Its routing blockages stand back by
+    # the Metal1 spacing to a wide shape (0.6 um) beyond the rails of the rows
+    # beside it, which pdngen would otherwise cut.
+    set notch_gap [expr {$rail_width / 2 + 0.6}]
+    set notch_x0  [expr {$core_x0 + $site_width * floor(($die_width * (1 - $notch_width_part) - $notch_gap - $core_x0) / $site_width)}]
+    set notch_y0  [expr {$core_y0 + $row_height * floor(($die_height * (1 - $notch_height_part) - $notch_gap - $core_y0) / $row_height)}]
+    set notch     [list $notch_x0 $notch_y0 $die_width $die_height]
+    set notch_obstruction [list [expr {$notch_x0 + $notch_gap}] [expr {$notch_y0 + $notch_gap}] $die_width $die_height]
 
-# Rows
-# The rows beside the notch end one site short of it, because the cells'
-# well and implant layers reach 0.24 um beyond their outline.
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < [to_dbu $notch_y0] || [$box xMax] <= [to_dbu $notch_x0]} continue
-    set name   [$row getName]
-    set site   [$row getSite]
-    set orient [$row getOrient]
-    set x      [$box xMin]
-    set y      [$box yMin]
-    set sites  [expr {([to_dbu $notch_x0] - $x) / [$site getWidth] - 1}]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
-}
+    # Rows
+    # The rows beside the notch end one site short of it, because the cells'
+    # well and implant layers reach 0.24 um beyond their outline.
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < [to_dbu $notch_y0] || [$box xMax] <= [to_dbu $notch_x0]} continue
+        set name   [$row getName]
+        set site   [$row getSite]
+        set orient [$row getOrient]
+        set x      [$box xMin]
+        set y      [$box yMin]
+        set sites  [expr {([to_dbu $notch_x0] - $x) / [$site getWidth] - 1}]
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+    }
 
-# Blockages on every layer
-create_blockage -region $notch
-foreach layer [$tech getLayers] {
-    if {[$layer getType] ni {ROUTING CUT}} continue
-    odb::dbObstruction_create $block $layer {*}[to_dbu $notch_obstruction]
+    # Blockages on every layer
+    create_blockage -region $notch
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ni {ROUTING CUT}} continue
+        odb::dbObstruction_create $block $layer {*}[to_dbu $notch_obstruction]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -135,8 +138,17 @@ proc macro_size {block name} {
     return [list [to_um [$master getWidth]] [to_um [$master getHeight]]]
 }
 
+# The channel buffers hang from the notch's lower edge. In a plain
+# rectangle they stand midway between the south and north banks, so that
+# both banks facing them keep the same room in front of their pins.
 set buffer_height [lindex [macro_size $block [dict get $macro_plan c0 inst]] 1]
-set buffer_y1     [expr {$notch_y0 - $buffer_height}]
+if {$outline_kind eq "notched"} {
+    set buffer_top $notch_y0
+} else {
+    set stack       [expr {2 * $buffer_height + $buffer_channel}]
+    set buffer_top  [expr {$core_y0 + $row_height * round(($core_height + $stack) / 2 / $row_height)}]
+}
+set buffer_y1     [expr {$buffer_top - $buffer_height}]
 
 dict for {name plan} $macro_plan {
     lassign [macro_size $block [dict get $plan inst]] width height
@@ -146,6 +158,10 @@ dict for {name plan} $macro_plan {
         north_west  { set x $core_x0;                 set y [expr {$core_y1 - $height}] }
         north_notch {
             set x [expr {$core_x0 + $site_width * floor(($notch_x0 - $macro_halo - $width - $core_x0) / $site_width)}]
+            set y [expr {$core_y1 - $height}]
+        }
+        north_inner {
+            set x [expr {$core_x0 + $site_width * ceil(($width + 2 * $macro_halo) / $site_width)}]
             set y [expr {$core_y1 - $height}]
         }
         east_upper  { set x [expr {$core_x1 - $width}]; set y $buffer_y1 }
@@ -174,9 +190,32 @@ $channel_blockage setSoft
 # ------------------------------------------------------------------------------
 
 # Chain pins share one band of the west and east edges, between the south
-# banks and the channel buffers.
+# banks and the channel buffers below the notch.
 set band_low  [expr {[macro_edge $block ymax [dict get $macro_plan e2 inst]] + $macro_halo}]
-set band_high [expr {min([macro_edge $block ymin [dict get $macro_plan c1 inst]] - $macro_halo, $notch_y0)}]
+if {$outline_kind eq "notched"} {
+    set band_high [expr {min([macro_edge $block ymin [dict get $macro_plan c1 inst]] - $macro_halo, $notch_y0)}]
+} else {
+    # The widest height clear of every macro on the west and east edges,
+    # halos included
+    set blocked {}
+    dict for {name plan} $macro_plan {
+        set box [[find_inst $block [dict get $plan inst]] getBBox]
+        if {[to_um [$box xMin]] <= $core_x0 || [to_um [$box xMax]] >= $core_x1} {
+            lappend blocked [list [expr {[to_um [$box yMin]] - $macro_halo}] [expr {[to_um [$box yMax]] + $macro_halo}]]
+        }
+    }
+    set band_low  $core_y0
+    set band_high $core_y0
+    set free_from $core_y0
+    foreach interval [concat [lsort -real -index 0 $blocked] [list [list $core_y1 $core_y1]]] {
+        lassign $interval low high
+        if {$low - $free_from > $band_high - $band_low} {
+            set band_low  $free_from
+            set band_high $low
+        }
+        set free_from [expr {max($free_from, $high)}]
+    }
+}
 
 set chain_fields {valid ready}
 for {set i 0} {$i < 24} {incr i} { lappend chain_fields "data\[$i\]" }
@@ -250,10 +289,13 @@ foreach port $south_pins {
 # ------------------------------------------------------------------------------
 
 lassign [cell_areas $block] cell_area macro_area
-set free [expr {$core_width * $core_height - ($core_x1 - $notch_x0) * ($core_y1 - $notch_y0)}]
+set free [expr {$core_width * $core_height}]
 puts [format "Outline        %.2f x %.2f um" $die_width $die_height]
 puts [format "Core           %.2f %.2f %.2f %.2f um" $core_x0 $core_y0 $core_x1 $core_y1]
-puts [format "Notch          %.2f %.2f %.2f %.2f um" {*}$notch]
+if {$outline_kind eq "notched"} {
+    set free [expr {$free - ($core_x1 - $notch_x0) * ($core_y1 - $notch_y0)}]
+    puts [format "Notch          %.2f %.2f %.2f %.2f um" {*}$notch]
+}
 puts [format "Cell area      %.0f um2" $cell_area]
 puts [format "Macro area     %.0f um2" $macro_area]
 puts [format "Free core area %.0f um2" $free]

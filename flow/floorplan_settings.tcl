@@ -4,9 +4,11 @@
 # ==============================================================================
 
 # Outline
-# Frozen with the RTL. The size came from the scan-replaced netlist at 52%
-# utilization with a 1.3 aspect, and the utilization checks hold later
-# netlists to it.
+# A rectangle with a notch at the north-east corner for the top's
+# frame-buffer SRAM, frozen with the RTL. The size came from the
+# scan-replaced netlist at 52% utilization with a 1.3 aspect, and the
+# utilization checks hold later netlists to it.
+set outline_kind       notched
 set die_width          2138.88
 set die_height         1644.30
 set target_utilization 0.52
@@ -15,6 +17,13 @@ set notch_width_part   0.30
 set notch_height_part  0.35
 set core_margin_x      10.08
 set core_margin_y      11.34
+
+# Placement
+# Repair, the clock tree and hold buffers add 7 to 16 points of utilization
+# up to routing, and the block must stay below about 68% to route. 60% at
+# placement leaves that room.
+set placement_density       0.50
+set placed_utilization_max  60.0
 
 # Macros
 # Every macro is flush with a core edge. The bank pairs take the south and

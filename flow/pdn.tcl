@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/load.tcl
-source flow/floorplan_settings.tcl
+source $::env(FLOORPLAN_SETTINGS)
 source flow/common.tcl
 
 load_stage $::env(STAGE_DIR)/2_1_floorplan.odb

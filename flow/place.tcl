@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/load.tcl
-source flow/floorplan_settings.tcl
+source $::env(FLOORPLAN_SETTINGS)
 source flow/common.tcl
 source flow/scan_chains.tcl
 source flow/spares.tcl
@@ -135,7 +135,7 @@ insert_spares
 
 # At 0.50 the logic spreads over most of the open core. Denser, the block's
 # middle runs out of vertical tracks in global routing.
-global_placement -timing_driven -density 0.50 -skip_io
+global_placement -timing_driven -density $placement_density -skip_io
 foreach inst $pin_side {
     $inst setPlacementStatus PLACED
 }
@@ -148,23 +148,25 @@ foreach blockage [$block getBlockages] {
 
 # The global placer can leave a cell deep inside the notch, beyond the
 # detailed placer's search. Such a cell moves to the nearest notch edge.
-set die [$block getDieArea]
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} { set notch $box }
-}
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    set into_x [expr {$x + [[$inst getMaster] getWidth] - [$notch xMin]}]
-    set into_y [expr {$y + [[$inst getMaster] getHeight] - [$notch yMin]}]
-    if {$into_x <= 0 || $into_y <= 0} continue
-    if {$into_x < $into_y} {
-        $inst setLocation [expr {$x - $into_x}] $y
-    } else {
-        $inst setLocation $x [expr {$y - $into_y}]
+if {$outline_kind eq "notched"} {
+    set die [$block getDieArea]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} { set notch $box }
     }
-    puts "[$inst getName] moved out of the notch"
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        set into_x [expr {$x + [[$inst getMaster] getWidth] - [$notch xMin]}]
+        set into_y [expr {$y + [[$inst getMaster] getHeight] - [$notch yMin]}]
+        if {$into_x <= 0 || $into_y <= 0} continue
+        if {$into_x < $into_y} {
+            $inst setLocation [expr {$x - $into_x}] $y
+        } else {
+            $inst setLocation $x [expr {$y - $into_y}]
+        }
+        puts "[$inst getName] moved out of the notch"
+    }
 }
 
 stitch_scan_chains $scan_chains $axi_scan_chain

@@ -29,6 +29,15 @@ set spare_axi_cells {
     axi_flop         sg13g2_sdfrbpq_1     3
 }
 
+# Spare clock gates
+# Where the settings ask for them, each cluster's spare flip-flops of one
+# domain take their clock through a gate whose enable and test enable are
+# both on scan_en. Shift and the flow's constraints clock them, and the
+# functional mode's case analysis stops their clock. A change that uses one
+# moves its gate's enable to the cluster's tie-high cell.
+if {![info exists spare_clock_gates]} { set spare_clock_gates 0 }
+set spare_gate_master sg13g2_slgcp_1
+
 # Planned sites
 # A grid of 7 by 6 sites covers the core. A site whose cluster would meet a
 # macro's halo or the notch moves by the least distance within its grid cell
@@ -122,6 +131,7 @@ proc place_cluster {block cluster x y cells} {
 # Tied inputs of one cell, by level
 proc spare_tied_pins {master} {
     set pins {}
+    if {[$master getName] eq $::spare_gate_master} { return $pins }
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
         set pin [$mterm getName]
@@ -154,6 +164,18 @@ proc connect_cluster {block insts} {
     set axi_clock   [[$block findBTerm s_axi_aclk] getNet]
     set loads {low {} high {}}
     set ties  {low {} high {}}
+    set gated_clocks {}
+    foreach inst $insts {
+        set name [$inst getName]
+        if {[regexp {^spare_(axi_)?clock_gate_(\d\d)_} $name -> axi cluster]} {
+            set gated [odb::dbNet_create $block ${name}_net]
+            [$inst findITerm CLK]  connect [expr {$axi ne "" ? $axi_clock : $clock}]
+            [$inst findITerm GATE] connect $scan_enable
+            [$inst findITerm SCE]  connect $scan_enable
+            [$inst findITerm GCLK] connect $gated
+            dict set gated_clocks [expr {$axi ne "" ? "axi" : "core"}] $gated
+        }
+    }
     foreach inst $insts {
         set name [$inst getName]
         if {[regexp {^spare_tie_(low|high)_} $name -> level]} {
@@ -163,9 +185,15 @@ proc connect_cluster {block insts} {
             dict lappend ties $level $net
             continue
         }
+        if {[string match spare_*clock_gate_* $name]} continue
         if {[is_scan_flop $inst]} {
+            set axi [string match spare_axi_flop* $name]
             [$inst findITerm SCE] connect $scan_enable
-            [$inst findITerm CLK] connect [expr {[string match spare_axi_flop* $name] ? $axi_clock : $clock}]
+            if {$::spare_clock_gates} {
+                [$inst findITerm CLK] connect [dict get $gated_clocks [expr {$axi ? "axi" : "core"}]]
+            } else {
+                [$inst findITerm CLK] connect [expr {$axi ? $axi_clock : $clock}]
+            }
         }
         foreach {pin level} [spare_tied_pins [$inst getMaster]] {
             dict lappend loads $level [$inst findITerm $pin]
@@ -190,7 +218,12 @@ proc cluster_cells {axi} {
     foreach {kind master_name count} $kinds {
         dict set cells $kind [list $master_name $count]
     }
-    return [dict merge $cells [spare_ties $cells]]
+    set cells [dict merge $cells [spare_ties $cells]]
+    if {$::spare_clock_gates} {
+        dict set cells clock_gate [list $::spare_gate_master 1]
+        if {$axi} { dict set cells axi_clock_gate [list $::spare_gate_master 1] }
+    }
+    return $cells
 }
 
 proc insert_spares {} {
@@ -257,11 +290,15 @@ proc insert_spares {} {
                 continue
             }
             incr cluster
-            set axi   [expr {$y < $south_top}]
+            if {[info exists ::spare_axi_rows]} {
+                set axi [expr {$row < $::spare_axi_rows}]
+            } else {
+                set axi [expr {$y < $south_top}]
+            }
             set insts [place_cluster $block $cluster $x $y [cluster_cells $axi]]
             connect_cluster $block $insts
             lappend dont_touch {*}[lmap inst $insts {
-                if {[is_scan_flop $inst]} continue
+                if {[is_scan_flop $inst] || [[$inst getMaster] getName] eq $::spare_gate_master} continue
                 set inst
             }]
             puts [format "Spare cluster %02d at %.2f %.2f um: %d cells%s" $cluster [to_um $x] [to_um $y] \
@@ -282,7 +319,8 @@ proc insert_spares {} {
 # cell that grows overlaps its neighbours (DPL-0033 in the first trial's
 # global routing). Every spare gets its planned cell back after each repair.
 proc restore_spares {} {
-    set planned {tie_low sg13g2_tielo tie_high sg13g2_tiehi}
+    set planned [list tie_low sg13g2_tielo tie_high sg13g2_tiehi clock_gate $::spare_gate_master \
+        axi_clock_gate $::spare_gate_master]
     foreach {kind master_name count} [concat $::spare_cells $::spare_axi_cells] {
         dict set planned $kind $master_name
     }

@@ -10,6 +10,8 @@ set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_macros  {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 file mkdir $work
 
+source $::env(FLOORPLAN_SETTINGS)
+
 set_thread_count $::env(THREADS)
 read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach macro $sram_macros {
@@ -55,7 +57,16 @@ foreach blockage [$block getBlockages] {
     if {$notch_x eq "" || [$box xMin] > $notch_x} { set notch_x [$box xMin] }
     if {$notch_y eq "" || [$box yMin] > $notch_y} { set notch_y [$box yMin] }
 }
-if {$notch_x eq ""} { error "no placement blockage at the north-east corner of the die" }
+if {$outline_kind ni {notched rectangle}} {
+    error "outline_kind $outline_kind in $::env(FLOORPLAN_SETTINGS) is neither notched nor rectangle"
+}
+if {$outline_kind eq "notched" && $notch_x eq ""} {
+    error "no placement blockage at the north-east corner of the die"
+}
+# A plain rectangle has no blockage there and writes no notch.
+if {$outline_kind eq "rectangle" && $notch_x ne ""} {
+    error "placement blockage at the north-east corner of the die of a plain rectangle"
+}
 
 set units [$block getDbUnitsPerMicron]
 proc um {value} {
@@ -71,10 +82,14 @@ foreach layer [$tech getLayers] {
     lappend obstructed "\"[$layer getName]\""
     lappend spacings "\"[$layer getName]\": [um [$layer getSpacing]]"
 }
+if {$outline_kind eq "notched"} {
+    set notch [format {[%g, %g, %g, %g]} [um $notch_x] [um $notch_y] [um [$die xMax]] [um [$die yMax]]]
+} else {
+    set notch null
+}
 set outline [open $work/outline.json w]
-puts $outline [format {{"die": [%g, %g, %g, %g], "notch": [%g, %g, %g, %g], "obstructed": [%s], "spacing": {%s}}} \
-    [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
-    [um $notch_x] [um $notch_y] [um [$die xMax]] [um [$die yMax]] \
+puts $outline [format {{"die": [%g, %g, %g, %g], "notch": %s, "obstructed": [%s], "spacing": {%s}}} \
+    [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] $notch \
     [join $obstructed ", "] [join $spacings ", "]]
 close $outline
 

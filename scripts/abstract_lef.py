@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # abstract_lef.py
-# Notched outline and obstructions for the macro's LEF
+# Outline and obstructions for the macro's LEF
 # ==============================================================================
 
 import argparse
@@ -47,18 +47,29 @@ def subtract(rects, cut):
 
 
 # ------------------------------------------------------------------------------
-# Outline less the notch
+# Outline
 # ------------------------------------------------------------------------------
 
 die_x0, die_y0, die_x1, die_y1 = map(dbu, outline["die"])
-notch_x0, notch_y0 = map(dbu, outline["notch"][:2])
-notch = (notch_x0, notch_y0, die_x1, die_y1)
 size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text)
 if (dbu(size.group(1)), dbu(size.group(2))) != (die_x1 - die_x0, die_y1 - die_y0):
     raise SystemExit(f"abstract size {size.group(1)} x {size.group(2)} differs from the die")
-if not (die_x0 < notch_x0 < die_x1 and die_y0 < notch_y0 < die_y1):
-    raise SystemExit(f"notch corner {um(notch_x0)} {um(notch_y0)} is not inside the die")
-body = [(die_x0, die_y0, die_x1, notch_y0), (die_x0, notch_y0, notch_x0, die_y1)]
+
+# A plain rectangle states its outline as one OVERLAP rectangle equal to
+# SIZE, so that the checks always find an outline to compare.
+if outline["notch"] is None:
+    notch = None
+    body = [(die_x0, die_y0, die_x1, die_y1)]
+    overlap = "      RECT " + " ".join(um(value) for value in (die_x0, die_y0, die_x1, die_y1)) + " ;"
+else:
+    notch_x0, notch_y0 = map(dbu, outline["notch"][:2])
+    notch = (notch_x0, notch_y0, die_x1, die_y1)
+    if not (die_x0 < notch_x0 < die_x1 and die_y0 < notch_y0 < die_y1):
+        raise SystemExit(f"notch corner {um(notch_x0)} {um(notch_y0)} is not inside the die")
+    body = [(die_x0, die_y0, die_x1, notch_y0), (die_x0, notch_y0, notch_x0, die_y1)]
+    overlap = "      POLYGON " + " ".join(um(value) for value in (
+        die_x0, die_y0, die_x1, die_y0, die_x1, notch_y0, notch_x0, notch_y0,
+        notch_x0, die_y1, die_x0, die_y1)) + " ;"
 
 # ------------------------------------------------------------------------------
 # Pin shapes
@@ -75,7 +86,7 @@ for name, pin in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, r
             pins.setdefault(layer, []).append(rect)
             if layer in ("TopVia2", "TopMetal2"):
                 raise SystemExit(f"pin {name} is on {layer}, which belongs to the top")
-            if rect[0] < notch[2] and notch[0] < rect[2] and rect[1] < notch[3] and notch[1] < rect[3]:
+            if notch and rect[0] < notch[2] and notch[0] < rect[2] and rect[1] < notch[3] and notch[1] < rect[3]:
                 raise SystemExit(f"pin {name} on {layer} at {' '.join(map(um, rect))} lies in the notch")
 
 # ------------------------------------------------------------------------------
@@ -85,10 +96,7 @@ for name, pin in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, r
 # Every routing and cut layer up to TopMetal1 is blocked over the outline,
 # less each pin shape and its spacing. TopVia2 and TopMetal2 stay free over
 # the whole macro, because the top joins the supply straps from TopMetal2.
-lines = ["  OBS", "    LAYER OVERLAP ;",
-         "      POLYGON " + " ".join(um(value) for value in (
-             die_x0, die_y0, die_x1, die_y0, die_x1, notch_y0, notch_x0, notch_y0,
-             notch_x0, die_y1, die_x0, die_y1)) + " ;"]
+lines = ["  OBS", "    LAYER OVERLAP ;", overlap]
 for layer in outline["obstructed"]:
     if layer in ("TopVia2", "TopMetal2"):
         raise SystemExit(f"{layer} is listed for obstruction, but the top owns it over the whole macro")

@@ -17,6 +17,7 @@ parser.add_argument("--work", default="build/checks/abutment")
 parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
 parser.add_argument("--lef", help="LEF file in place of the views' own")
 parser.add_argument("--model", help="Liberty file in place of the corner's own")
+parser.add_argument("--settings", default=os.environ.get("FLOORPLAN_SETTINGS", "flow/floorplan_settings.tcl"))
 args = parser.parse_args()
 
 views = Path(args.views)
@@ -27,6 +28,14 @@ for required in (views / "hccc_decoder.v", lef_file):
     if not required.exists():
         print(f"FAIL  check-abutment: {required} is missing, the views need the final database")
         sys.exit(1)
+if not Path(args.settings).exists():
+    print(f"FAIL  check-abutment: {args.settings} is missing")
+    sys.exit(1)
+outline_kind = re.search(r"^\s*set\s+outline_kind\s+(\S+)", Path(args.settings).read_text(), re.M)
+if not outline_kind or outline_kind.group(1) not in ("notched", "rectangle"):
+    print(f"FAIL  check-abutment: {args.settings} sets no outline_kind of notched or rectangle")
+    sys.exit(1)
+notched = outline_kind.group(1) == "notched"
 
 failures = 0
 LISTED = 10
@@ -105,19 +114,29 @@ for name, pin in pins.items():
     for layer, rect in pin["shapes"]:
         drawn.setdefault(layer, []).append((f"pin {name}", rect))
 
-if outline is None:
-    print(f"FAIL  check-abutment: {lef_file} states no outline polygon on OVERLAP, so the notch is unknown")
-    sys.exit(1)
-inner = [(x, y) for x, y in outline if 0 < x < width and 0 < y < height]
-if len(inner) != 1:
-    print(f"FAIL  check-abutment: the LEF outline has {len(inner)} inner corners, one notch corner expected")
-    sys.exit(1)
-notch = (inner[0][0], inner[0][1], width, height)
-outline_area = sum((r[2] - r[0]) * (r[3] - r[1]) for _, r in drawn["OVERLAP"])
-notch_area = (notch[2] - notch[0]) * (notch[3] - notch[1])
-verdict(abs(outline_area + notch_area - width * height) < 1e-3,
-        f"LEF outline is the {width:.2f} x {height:.2f} um SIZE less the notch "
-        f"{notch[2] - notch[0]:.2f} x {notch[3] - notch[1]:.2f} um from {notch[0]:.2f} {notch[1]:.2f}")
+if notched:
+    if outline is None:
+        print(f"FAIL  check-abutment: {lef_file} states no outline polygon on OVERLAP, so the notch is unknown")
+        sys.exit(1)
+    inner = [(x, y) for x, y in outline if 0 < x < width and 0 < y < height]
+    if len(inner) != 1:
+        print(f"FAIL  check-abutment: the LEF outline has {len(inner)} inner corners, one notch corner expected")
+        sys.exit(1)
+    notch = (inner[0][0], inner[0][1], width, height)
+    outline_area = sum((r[2] - r[0]) * (r[3] - r[1]) for _, r in drawn["OVERLAP"])
+    notch_area = (notch[2] - notch[0]) * (notch[3] - notch[1])
+    verdict(abs(outline_area + notch_area - width * height) < 1e-3,
+            f"LEF outline is the {width:.2f} x {height:.2f} um SIZE less the notch "
+            f"{notch[2] - notch[0]:.2f} x {notch[3] - notch[1]:.2f} um from {notch[0]:.2f} {notch[1]:.2f}")
+else:
+    # A plain rectangle states one OVERLAP shape equal to SIZE
+    stated = [rect for _, rect in drawn.get("OVERLAP", [])]
+    if not stated:
+        print(f"FAIL  check-abutment: {lef_file} states no outline on OVERLAP, so the outline is unknown")
+        sys.exit(1)
+    verdict(len(stated) == 1 and max(abs(a - b) for a, b in zip(stated[0], (0, 0, width, height))) < 1e-3,
+            f"LEF outline is the {width:.2f} x {height:.2f} um SIZE with no notch: "
+            f"{' '.join(text(rect) for rect in stated[:LISTED])}")
 
 # ------------------------------------------------------------------------------
 # Two instances, west outputs to east inputs
@@ -207,21 +226,22 @@ verdict(not clashes, f"no overlap between u_west and u_east on {len(drawn)} LEF 
 # Notch of each instance
 # ------------------------------------------------------------------------------
 
-# A block of the notch's full size stands in for the top's frame-buffer
-# SRAM, and it must miss every shape of both instances on every layer.
-for instance, offset in instances.items():
-    block = shifted(notch, offset)
-    hits = []
-    for layer, shapes in drawn.items():
-        for other, other_offset in instances.items():
-            for owner, rect in shapes:
-                placed = shifted(rect, other_offset)
-                if overlaps(block, placed):
-                    hits.append(f"{layer}: {other} {owner} {text(placed)}")
-    for hit in hits[:LISTED]:
-        print(f"          {hit}")
-    verdict(not hits, f"{instance} notch block {text(block)}, {block[2] - block[0]:.2f} x {block[3] - block[1]:.2f} um, "
-            f"overlaps {len(hits)} LEF shapes of either instance")
+if notched:
+    # A block of the notch's full size stands in for the top's frame-buffer
+    # SRAM, and it must miss every shape of both instances on every layer.
+    for instance, offset in instances.items():
+        block = shifted(notch, offset)
+        hits = []
+        for layer, shapes in drawn.items():
+            for other, other_offset in instances.items():
+                for owner, rect in shapes:
+                    placed = shifted(rect, other_offset)
+                    if overlaps(block, placed):
+                        hits.append(f"{layer}: {other} {owner} {text(placed)}")
+        for hit in hits[:LISTED]:
+            print(f"          {hit}")
+        verdict(not hits, f"{instance} notch block {text(block)}, {block[2] - block[0]:.2f} x {block[3] - block[1]:.2f} um, "
+                f"overlaps {len(hits)} LEF shapes of either instance")
 
 # ------------------------------------------------------------------------------
 # Chain timing at each corner
@@ -271,5 +291,6 @@ failures += len(missed)
 if failures:
     print(f"FAIL  check-abutment: {failures} failures, timing missed at {' '.join(missed) or 'no corner'}, see {work}")
     sys.exit(1)
-print(f"PASS  check-abutment: pins meet, nothing overlaps, both notches free, setup and hold met across the "
+notches = "both notches free, " if notched else ""
+print(f"PASS  check-abutment: pins meet, nothing overlaps, {notches}setup and hold met across the "
       f"shared edge at {', '.join(args.corners)}")

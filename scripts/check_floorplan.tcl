@@ -3,7 +3,7 @@
 # Floorplan and scan targets of the placed decoder
 # ==============================================================================
 
-source flow/floorplan_settings.tcl
+source $::env(FLOORPLAN_SETTINGS)
 
 set failures 0
 
@@ -68,38 +68,47 @@ set aspect     [expr {$die_width / $die_height}]
 verdict [expr {abs($aspect - $outline_aspect) < 0.05}] \
     [format "outline %.2f x %.2f um, aspect %.3f (%.2f planned)" $die_width $die_height $aspect $outline_aspect]
 
-# The planned notch is 30% of the width by 35% of the height at the
-# north-east corner. The built one covers it and exceeds it by less than one
-# site and one row, and the gap that its routing blockages keep to the rails.
-set planned [list [expr {$die_x1 - $notch_width_part * $die_width}] [expr {$die_y1 - $notch_height_part * $die_height}] $die_x1 $die_y1]
-set notch ""
-foreach blockage [$block getBlockages] {
-    set box [box_um [$blockage getBBox]]
-    if {[lindex $box 2] >= $die_x1 && [lindex $box 3] >= $die_y1} { set notch $box }
-}
-verdict [expr {$notch ne ""}] "notch has a placement blockage"
-if {$notch eq ""} { set notch $planned }
-lassign $notch notch_x0 notch_y0
-set grown_x [expr {[lindex $planned 0] - $notch_x0}]
-set grown_y [expr {[lindex $planned 1] - $notch_y0}]
-set gap [expr {$rail_width / 2 + 0.6}]
-verdict [expr {$grown_x >= $gap - 0.001 && $grown_x < 0.48 + $gap && $grown_y >= $gap - 0.001 && $grown_y < 3.78 + $gap}] \
-    [format "notch %.2f %.2f %.2f %.2f um covers the planned %.0f%% x %.0f%%" {*}$notch \
-        [expr {100 * $notch_width_part}] [expr {100 * $notch_height_part}]]
-
-set blocked {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[box_um $box] eq $notch || ([um [$box xMin]] <= [lindex $planned 0] && [um [$box yMin]] <= [lindex $planned 1]
-            && [um [$box xMax]] >= $die_x1 && [um [$box yMax]] >= $die_y1)} {
-        dict set blocked [[$box getTechLayer] getName] 1
+# A plain rectangle has no blockage at all, and its notch is empty.
+if {$outline_kind eq "rectangle"} {
+    set blockages [llength [$block getBlockages]]
+    verdict [expr {$blockages == 0}] "plain rectangle, no placement blockage ($blockages found)"
+    set notch [list $die_x1 $die_y1 $die_x1 $die_y1]
+    set planned $notch
+    lassign $notch notch_x0 notch_y0
+} else {
+    # The planned notch is 30% of the width by 35% of the height at the
+    # north-east corner. The built one covers it and exceeds it by less than one
+    # site and one row, and the gap that its routing blockages keep to the rails.
+    set planned [list [expr {$die_x1 - $notch_width_part * $die_width}] [expr {$die_y1 - $notch_height_part * $die_height}] $die_x1 $die_y1]
+    set notch ""
+    foreach blockage [$block getBlockages] {
+        set box [box_um [$blockage getBBox]]
+        if {[lindex $box 2] >= $die_x1 && [lindex $box 3] >= $die_y1} { set notch $box }
     }
+    verdict [expr {$notch ne ""}] "notch has a placement blockage"
+    if {$notch eq ""} { set notch $planned }
+    lassign $notch notch_x0 notch_y0
+    set grown_x [expr {[lindex $planned 0] - $notch_x0}]
+    set grown_y [expr {[lindex $planned 1] - $notch_y0}]
+    set gap [expr {$rail_width / 2 + 0.6}]
+    verdict [expr {$grown_x >= $gap - 0.001 && $grown_x < 0.48 + $gap && $grown_y >= $gap - 0.001 && $grown_y < 3.78 + $gap}] \
+        [format "notch %.2f %.2f %.2f %.2f um covers the planned %.0f%% x %.0f%%" {*}$notch \
+            [expr {100 * $notch_width_part}] [expr {100 * $notch_height_part}]]
+
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[box_um $box] eq $notch || ([um [$box xMin]] <= [lindex $planned 0] && [um [$box yMin]] <= [lindex $planned 1]
+                && [um [$box xMax]] >= $die_x1 && [um [$box yMax]] >= $die_y1)} {
+            dict set blocked [[$box getTechLayer] getName] 1
+        }
+    }
+    set open_layers {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && ![dict exists $blocked [$layer getName]]} { lappend open_layers [$layer getName] }
+    }
+    verdict [expr {![llength $open_layers]}] "notch blocked on every routing layer [join $open_layers { }]"
 }
-set open_layers {}
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING" && ![dict exists $blocked [$layer getName]]} { lappend open_layers [$layer getName] }
-}
-verdict [expr {![llength $open_layers]}] "notch blocked on every routing layer [join $open_layers { }]"
 
 # ------------------------------------------------------------------------------
 # Utilization
@@ -116,50 +125,53 @@ set start_utilization [expr {100 * ($start_cells + $start_macros) / $free_area}]
 verdict [expr {abs($start_utilization - 100 * $target_utilization) <= 1.0}] \
     [format "utilization at the start of placement %.2f%% (%.0f%% +- 1)" $start_utilization [expr {100 * $target_utilization}]]
 
-# Repair, the clock tree and hold buffers add 7 to 16 points up to routing,
-# and the block must stay below about 68% to route. 60% at placement leaves
-# that room.
+# Repair, the clock tree and hold buffers add to the cells up to routing,
+# and the routed block must stay below its routing bound. The bound after
+# placement leaves that room (floorplan settings).
 lassign [areas $block] placed_cells placed_macros
 set placed_utilization [expr {100 * ($placed_cells + $placed_macros) / $free_area}]
-verdict [expr {$placed_utilization <= 60.0}] [format "utilization after placement %.2f%% (60%% at most)" $placed_utilization]
+verdict [expr {$placed_utilization <= $placed_utilization_max}] [format "utilization after placement %.2f%% (%.1f%% at most)" \
+    $placed_utilization $placed_utilization_max]
 
 # ------------------------------------------------------------------------------
 # Notch contents
 # ------------------------------------------------------------------------------
 
-set intruders {}
-foreach inst [$block getInsts] {
-    if {[overlaps [box_um [$inst getBBox]] $planned]} { lappend intruders [$inst getName] }
-}
-verdict [expr {![llength $intruders]}] "no cell in the notch [lrange $intruders 0 4]"
+if {$outline_kind eq "notched"} {
+    set intruders {}
+    foreach inst [$block getInsts] {
+        if {[overlaps [box_um [$inst getBBox]] $planned]} { lappend intruders [$inst getName] }
+    }
+    verdict [expr {![llength $intruders]}] "no cell in the notch [lrange $intruders 0 4]"
 
-set intruders {}
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[overlaps [box_um $box] $planned]} { lappend intruders [$bterm getName] }
+    set intruders {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[overlaps [box_um $box] $planned]} { lappend intruders [$bterm getName] }
+            }
         }
     }
-}
-verdict [expr {![llength $intruders]}] "no pin in the notch [lrange $intruders 0 4]"
+    verdict [expr {![llength $intruders]}] "no pin in the notch [lrange $intruders 0 4]"
 
-set intruders {}
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[overlaps [box_um $box] $planned]} { lappend intruders [$net getName] }
+    set intruders {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[overlaps [box_um $box] $planned]} { lappend intruders [$net getName] }
+            }
         }
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [overlaps [box_um [$wire getBBox]] $planned]} { lappend intruders [$net getName] }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [box_um [$wire getBBox]] $planned]} { lappend intruders [$net getName] }
-}
-verdict [expr {![llength $intruders]}] "no wire in the notch [lrange [lsort -unique $intruders] 0 4]"
+    verdict [expr {![llength $intruders]}] "no wire in the notch [lrange [lsort -unique $intruders] 0 4]"
 
-set intruders {}
-foreach row [$block getRows] {
-    if {[overlaps [box_um [$row getBBox]] $planned]} { lappend intruders [$row getName] }
+    set intruders {}
+    foreach row [$block getRows] {
+        if {[overlaps [box_um [$row getBBox]] $planned]} { lappend intruders [$row getName] }
+    }
+    verdict [expr {![llength $intruders]}] "no row in the notch [lrange $intruders 0 4]"
 }
-verdict [expr {![llength $intruders]}] "no row in the notch [lrange $intruders 0 4]"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -214,14 +226,17 @@ dict for {name plan} $macro_plan {
 
     set place [dict get $plan place]
     set facing [dict get {south_west north south_east north north_west south north_notch south
-        east_lower north east_upper south} $place]
+        north_inner south east_lower north east_upper south} $place]
     verdict [expr {[pin_edge $macro] eq $facing}] "$name: pin edge faces $facing"
 
     set flush_edges [expr {[string match *west $place] ? abs($x0 - $core_x0) < 0.01 : 1}]
     if {[string match south* $place]} { set flush_edges [expr {$flush_edges && abs($y0 - $core_y0) < 0.01}] }
     if {[string match north* $place]} { set flush_edges [expr {$flush_edges && abs($y1 - $core_y1) < 0.01}] }
     if {[string match *east* $place]} { set flush_edges [expr {$flush_edges && abs($x1 - $core_x1) < 0.01}] }
-    if {$place eq "east_upper"}       { set flush_edges [expr {$flush_edges && abs($y1 - $notch_y0) < 0.01}] }
+    if {$place eq "east_upper" && $outline_kind eq "notched"} { set flush_edges [expr {$flush_edges && abs($y1 - $notch_y0) < 0.01}] }
+    if {$place eq "north_inner"} {
+        set flush_edges [expr {$flush_edges && abs($x0 - $core_x0 - 0.48 * ceil(($x1 - $x0 + 2 * $macro_halo) / 0.48)) < 0.01}]
+    }
     if {$place eq "north_notch"}      { set flush_edges [expr {$flush_edges && $x1 <= $notch_x0 - $macro_halo && $x1 > $notch_x0 - $macro_halo - 0.48}] }
     verdict $flush_edges [format "%s: %s at %.2f %.2f %.2f %.2f um" $name $place {*}$box]
 }

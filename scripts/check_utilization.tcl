@@ -3,7 +3,7 @@
 # Utilization at the start of placement against the plan
 # ==============================================================================
 
-source flow/floorplan_settings.tcl
+source $::env(FLOORPLAN_SETTINGS)
 
 set tolerance 0.5
 
@@ -46,12 +46,19 @@ foreach inst [$start_block getInsts] {
     }
 }
 
+# A plain rectangle has no notch, which then stands empty at the die's
+# corner.
 set start_outline [outline $start_block]
-if {[llength $start_outline] != 6} {
-    puts "FAIL  check-utilization: no notch blockage at the north-east corner of $::env(START_ODB)"
+set expected [expr {$outline_kind eq "notched" ? 6 : 4}]
+if {[llength $start_outline] != $expected} {
+    puts "FAIL  check-utilization: $outline_kind outline expected, [expr {[llength $start_outline] == 6 ? "a" : "no"}] notch blockage at the north-east corner of $::env(START_ODB)"
     exit 1
 }
 lassign $start_outline core_x0 core_y0 core_x1 core_y1 notch_x0 notch_y0
+if {$outline_kind eq "rectangle"} {
+    set notch_x0 $core_x1
+    set notch_y0 $core_y1
+}
 
 # ------------------------------------------------------------------------------
 # Core less the notch

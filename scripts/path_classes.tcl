@@ -9,7 +9,7 @@
 # values in place of the fitted ones. The report goes to standard output.
 
 source flow/load.tcl
-source flow/floorplan_settings.tcl
+source $::env(FLOORPLAN_SETTINGS)
 
 read_db $::env(ODB)
 if {$::env(CLOCKS) eq "propagated"} {

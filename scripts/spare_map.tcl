@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/common.tcl
-source flow/floorplan_settings.tcl
+source $::env(FLOORPLAN_SETTINGS)
 source flow/scan_chains.tcl
 source flow/spares.tcl
 
@@ -50,6 +50,10 @@ set planned {}
 foreach {kind master_name count} [concat $spare_cells $spare_axi_cells] {
     dict set planned $kind $master_name
 }
+if {$spare_clock_gates} {
+    dict set planned clock_gate $spare_gate_master
+    dict set planned axi_clock_gate $spare_gate_master
+}
 set wrong {}
 dict for {inst entry} $spares {
     lassign $entry kind cluster
@@ -75,6 +79,11 @@ dict for {cluster insts} $clusters {
     foreach {kind master_name count} $spare_cells {
         if {![dict exists $counts $kind] || [dict get $counts $kind] != $count} { lappend short $kind }
     }
+    if {$spare_clock_gates} {
+        if {![dict exists $counts clock_gate] || [dict get $counts clock_gate] != 1} { lappend short clock_gate }
+        set axi_gates [expr {[dict exists $counts axi_clock_gate] ? [dict get $counts axi_clock_gate] : 0}]
+        if {$axi_gates != [dict exists $counts axi_flop]} { lappend short axi_clock_gate }
+    }
     if {[llength $short]} { dict set cluster_counts $cluster $short }
 }
 verdict [expr {![dict size $cluster_counts]}] "every cluster holds the planned count of each kind $cluster_counts"
@@ -96,6 +105,12 @@ proc cluster_tie {iterm cluster} {
         if {[regexp "^spare_tie_(low|high)_${cluster}_\\d+\$" $name]} { return $name }
     }
     return ""
+}
+
+# Input port behind buffers, or none
+proc source_port {iterm} {
+    if {[catch {clock_source $iterm} port]} { return "" }
+    return $port
 }
 
 proc chain_only {net} {
@@ -120,9 +135,13 @@ proc chain_only {net} {
 }
 
 # A spare whose inputs have left its ties is in use by a metal-only change,
-# and only its place is judged.
+# and only its place is judged. A spare clock gate is in use once its
+# enable is on its cluster's tie-high.
 proc in_use {inst cluster} {
     if {[string match spare_tie_* [$inst getName]]} { return 0 }
+    if {[string match spare_*clock_gate_* [$inst getName]]} {
+        return [string match spare_tie_high_* [cluster_tie [$inst findITerm GATE] $cluster]]
+    }
     if {[is_scan_flop $inst]} { return [expr {[cluster_tie [$inst findITerm D] $cluster] eq ""}] }
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [cluster_tie $iterm $cluster] eq ""} { return 1 }
@@ -140,7 +159,27 @@ dict for {inst entry} $spares {
     set ties  {}
     set fault {}
     if {[$inst getPlacementStatus] ne "FIRM"} { lappend fault "placed [$inst getPlacementStatus]" }
-    if {[in_use $inst $cluster]} {
+    if {[string match *clock_gate $kind]} {
+        set domain [clock_source [$inst findITerm CLK]]
+        set expected [expr {$kind eq "axi_clock_gate" ? "s_axi_aclk" : "clk"}]
+        if {$domain ne $expected} { lappend fault "clocked from $domain" }
+        if {[in_use $inst $cluster]} {
+            lappend in_use $name
+            lappend ties [cluster_tie [$inst findITerm GATE] $cluster]
+        } elseif {[source_port [$inst findITerm GATE]] ne "scan_en"} {
+            lappend fault "enable neither on scan_en nor on a tie-high of cluster $cluster"
+        }
+        if {[source_port [$inst findITerm SCE]] ne "scan_en"} { lappend fault "test enable not on scan_en" }
+        set flop_kind [expr {$kind eq "axi_clock_gate" ? "axi_flop" : "flop"}]
+        set gated [[$inst findITerm GCLK] getNet]
+        set sinks [expr {$gated eq "NULL" ? {} : [lmap iterm [$gated getITerms] {
+            expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+        }]}]
+        set planned_sinks [lmap other [dict get $clusters $cluster] {
+            expr {[lindex [dict get $spares $other] 0] eq $flop_kind ? [$other getName] : [continue]}
+        }]
+        if {[lsort $sinks] ne [lsort $planned_sinks]} { lappend fault "clocks [lsort $sinks], not the cluster's $flop_kind cells" }
+    } elseif {[in_use $inst $cluster]} {
         lappend in_use $name
         set domain [expr {[is_scan_flop $inst] ? [clock_source [$inst findITerm CLK]] : ""}]
     } elseif {[string match tie_* $kind]} {

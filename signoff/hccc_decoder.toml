@@ -3,7 +3,7 @@
 # Sign-off configuration of the decoder macro
 # ==============================================================================
 
-include = "signoff/hccc_decoder.common.toml"
+include = ["signoff/hccc_decoder.limits.toml", "signoff/hccc_decoder.shared.toml"]
 name    = "hccc_decoder$variant"
 design  = "design.json"
 

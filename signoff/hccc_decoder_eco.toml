@@ -3,7 +3,7 @@
 # Sign-off configuration of the metal-only ECO
 # ==============================================================================
 
-include = "signoff/hccc_decoder.common.toml"
+include = ["signoff/hccc_decoder.limits.toml", "signoff/hccc_decoder.shared.toml"]
 name    = "hccc_decoder_eco$variant"
 
 # The bench, coverage and mutants run on the patched copies of the RTL and

@@ -1,9 +1,10 @@
 # ==============================================================================
-# hccc_decoder.common.toml
-# Sign-off settings shared by the macro and its ECOs
+# hccc_decoder.shared.toml
+# Sign-off settings shared by every configuration
 # ==============================================================================
 
-include  = "signoff/hccc_decoder.limits.toml"
+# Each configuration includes its own limits beside this file, which
+# includes none.
 patience = 4
 
 # s_axi_aclk is clk divided by two at the top, rising edges aligned
