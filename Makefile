@@ -439,10 +439,22 @@ signoff-base: $(FINAL_GDS) views
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
-# Everything: the base, release 1.3, is built first, and then its sign-off
-# runs beside the metal-only ECO of release 1.4 and the ECO's sign-off, each
-# in folders of its own.
-signoff: $(FINAL_GDS) views
+# Everything: the compact derivative is built and signed off at its own
+# thread count while the base, release 1.3, is built, and then the base's
+# sign-off runs beside the metal-only ECO of release 1.4 and the ECO's
+# sign-off, each in folders of its own. SIGNOFF_ARGS reaches all three
+# sign-off runs, so its -j shares the machine between them.
+.PHONY: signoff-notched
+signoff:
+	@mkdir -p build
+	@status=0; \
+	$(MAKE) --no-print-directory compact-signoff > build/signoff-compact-make.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory signoff-notched || status=1; \
+	wait $$compact || status=1; \
+	tail -n 3 build/signoff-compact-make.log; \
+	exit $$status
+
+signoff-notched: $(FINAL_GDS) views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco-signoff > build/signoff-eco-make.log 2>&1 || status=1; \
@@ -759,6 +771,8 @@ define metal_metal_recipe
 	done
 	@echo "Gates left over the antenna ratio: $$(grep -c . $(METAL_WORK)/antenna_pins.txt || true)," \
 	    "nets at router markers left: $$(grep -c . $(METAL_WORK)/marked_nets.txt || true)"
+	sort -u $(METAL_WORK)/all_changed.txt $(METAL_WORK)/release.txt > $(METAL_WORK)/rerouted_nets.txt
+	@echo "Nets routed again, the released held nets among them: $$(grep -c . $(METAL_WORK)/rerouted_nets.txt)"
 	$(call timed,ECO_WORK=$(METAL_WORK) ECO_ODB=$@ $(OPENROAD) flow/eco_finish.tcl > $(METAL_WORK)/finish.log 2>&1,eco_finish)
 	cp $(METAL_WORK)/final.def $(METAL_DEF)
 endef
@@ -770,9 +784,13 @@ $(METAL_ODB): $(METAL_STAMPS)/metal.sha
 $(METAL_GDS): $(METAL_ODB)
 	$(call stream_gds,$(METAL_DEF),$@,$(METAL_WORK)/gds.log)
 
-# The rehearsals' trial patch, in a folder of its own
+# The rehearsals' trial patch, in a folder of its own. The derivative's
+# sources carry release 1.4's patch, so its trial patch is written against
+# them and applied after it.
+TRIAL_PATCH ?= eco/trial.patch
+
 eco-trial:
-	$(MAKE) --no-print-directory eco-metal METAL_DIR=$(OUT)/eco_trial METAL_PATCH=eco/trial.patch \
+	$(MAKE) --no-print-directory eco-metal METAL_DIR=$(OUT)/eco_trial METAL_PATCH="$(TRIAL_PATCH)" \
 	    METAL_TB_PATCH= METAL_CHANGE= METAL_REGISTERS=eco/trial.registers METAL_SETTINGS=eco/trial.tcl \
 	    METAL_CLUSTERS=
 
@@ -831,7 +849,8 @@ COMPACT_OUT     ?= $(COMPACT_DIR)/signoff
 COMPACT_THREADS ?= 6
 COMPACT_VARS    := OUT=$(COMPACT_DIR) SETTINGS=flow/compact_settings.tcl THREADS=$(COMPACT_THREADS) \
                    RTL="$(patsubst rtl/%,$(COMPACT_SOURCES)/rtl/%,$(SOURCE_RTL))" \
-                   SIGNOFF_DIR=$(COMPACT_OUT) XPROP_PATCH=eco/dropped_rtl.patch
+                   SIGNOFF_DIR=$(COMPACT_OUT) XPROP_PATCH=eco/dropped_rtl.patch \
+                   TRIAL_PATCH="eco/dropped_rtl.patch eco/compact_trial.patch"
 
 .PHONY: compact-sources compact-signoff compact-signoff-run
 compact-sources:

@@ -30,7 +30,11 @@ itself. M1 to M5 came from a review of the plan for release 1.4, the
 dropped-frame count made as a metal-only ECO, against the requirements, the
 specification's spare and ECO sections, the records of release 1.3, the ECO
 stage's scripts, the sign-off configurations and the spare map, and H1 to
-H5 from the review of release 1.3 itself. Every finding below held for the
+H5 from the review of release 1.3 itself. K1 to K4 came from the review
+of release 1.4, and D1 to D5 from a review of the plan for the compact
+derivative against the requirements, the specification's floorplan, spare
+and ECO sections, the run records, the flow and check scripts, the sign-off
+configurations and the kit's SRAM and cell views. Every finding below held for the
 plan, and the specification carries its fix unless the fix is given as
 open. The bench runs are named as in the
 testbench's run list.
@@ -658,6 +662,108 @@ testbench's run list.
        and a held own byte leaves ahead of a passing byte accepted in the
        cycle in which it was held.
      - Bench run ``passthrough`` and the own pass-through check
+
+   * - K1
+     - Release 1.4's change touched every metal mask up to TopMetal1,
+       because the ECO stage removes every wire of a net whose pins change
+       and routes it anew, and two nets lost wires on Metal5 and TopMetal1.
+     - Medium
+     - Open. The stage would need to keep a changed net's unchanged wires
+       and route only its new connections. It stands for the next
+       metal-only change, which is costed by the masks that it changes.
+     - Release 1.4's record (masks Metal1 to TopMetal1)
+
+   * - K2
+     - The stage's list of changed nets (157) left out two of the held nets
+       that it released, where the frozen check and a DEF comparison
+       count 159.
+     - Low
+     - The stage also writes ``rerouted_nets.txt``, every net whose
+       routing changes, and the README and records give 159.
+     - The union of run release-1.4's lists, 159 nets, equal to the frozen
+       check's count
+
+   * - K3
+     - Release 1.4's worst setup path (+0.072 ns) runs from ``cfg_tag[1]``
+       on the AXI tree, launched at 2.753 ns, to a loader clock gate whose
+       clock pin sits at 1.741 ns, with 2.096 ns of hold delay cells and
+       1.3 ns of wire and buffers on it.
+     - Medium
+     - The derivative keeps the trees, since a gate must lead its
+       registers, and shortens the path by places: the register file and
+       its spare AXI flip-flops west of the south banks beside the loader,
+       and the gates with their registers (specification, section 12.6).
+     - The derivative's record, with the worst path from an AXI register
+       into a core clock gate, its slack and class
+
+   * - K4
+     - Of release 1.3's 1.726 mW of spare power, 0.835 mW is the clock
+       tree for the 90 spare flip-flops and 0.464 mW the spare cells,
+       whose only switching input is the flip-flops' clock.
+     - Medium
+     - The derivative's spare flip-flops of each cluster and domain take
+       their clock through a gate of their own that stays closed in the
+       functional mode (specification, section 12.7). The notched macro
+       keeps its ungated spares.
+     - The derivative's power split in its record, the early run and the
+       spare check
+
+   * - D1
+     - A spare clock gate with its enable tied low leaves the spare
+       flip-flops unclocked in every mode, since the timer takes the gate's
+       output as constant whatever its test enable.
+     - High
+     - The gate's GATE and SCE pins both take ``scan_en``, and an ECO moves
+       GATE to the cluster's tie-high. The early run on a placed trial
+       found every register clock pin clocked and no endpoint
+       unconstrained in either mode, so the gates stand.
+     - The early run of section 12.7, the flow check, shift's sign-off,
+       the scan shift check and the spare check, which fails a gate whose
+       enable is on neither ``scan_en`` nor its tie-high
+
+   * - D2
+     - At 62% starting utilization the cells fill 53% of the open core,
+       above the placement density of 0.50, and the routed block reaches
+       about 68% against the floorplan check's 60% after placement.
+     - High
+     - 58% at the start with a die ceiling of 2,870,000 um2, sized from
+       the scan-replaced area, the placement bound derived from the
+       derivative's own core (63.5%), and a global-route probe before the
+       outline was fixed.
+     - The floorplan and utilization checks and ``runs/compact_probes.rst``
+
+   * - D3
+     - The flow and check scripts assume the notch, and a second settings
+       file alone can't build or judge a plain rectangle.
+     - High
+     - The scripts read the outline kind, macro places and bounds from the
+       settings file that ``SETTINGS`` names, the own checks gain a
+       plain-rectangle branch, and the notched branch stays as it is.
+     - A scratch rebuild of releases 1.3 and 1.4 with the new scripts,
+       byte for byte, the release run, and the locked check cases, which
+       the notched checks still reject
+
+   * - D4
+     - The 120 south pins at 3.36 um span 399.84 um centred on ``clk``,
+       which does not fit between the two south banks' halos in a core of
+       about 1,835 um.
+     - Medium
+     - The derivative's core is 1,895.04 um wide, whose bank gap leaves
+       222.0 um each side of its middle for the 209.8 um west and
+       190.1 um east of ``clk``. The floorplan stage stops where the row
+       does not fit.
+     - The floorplan stage and the floorplan check's pin rules
+
+   * - D5
+     - Channel buffers beside the loader on the west edge repeat an
+       arrangement that overflowed in run grt-edges.
+     - Medium
+     - The derivative starts from the notched macro's arrangement, with
+       the channel buffers face to face on the east edge and the channel's
+       blockage. The plan's C0 in the north-east corner was given up
+       after probes a and b, and probe c, the notched macro's arrangement
+       without the notch, was taken.
+     - ``runs/compact_probes.rst`` and the derivative's routing
 
 2 Not adopted
 =============

@@ -995,3 +995,255 @@ the longest new connection, the new paths' slack, the power and the gates
 over the antenna ratio after each pass are measured in the trial's
 record, and run release-1.4 made the same change byte for byte from a
 fresh clone.
+
+12 Compact derivative
+=====================
+
+The compact derivative serves a receiver that keeps its frame buffers
+outside the macro row and has no use for the notch. It has release 1.4's
+function, ports, registers and timing, and keeps the cell name
+``hccc_decoder``. Its sources are the RTL and the testbench with the
+patches of ``eco/`` for STATUS.DROPPED and ID.VERSION applied to copies,
+and it is hardened again from that RTL as a plain rectangle, with a
+floorplan, pins, grid, clock trees, scan chains and spares of its own. The
+notched macro is not changed. The derivative is built by the same scripts
+with ``flow/compact_settings.tcl`` in ``build/compact`` (``make
+compact-TARGET``), at 6 threads, so that both builds run side by side.
+
+12.1 Outline
+------------
+
+Utilization is defined as in section 9, over the whole core, and starts at
+58%. The outline is sized from the scan-replaced cell area that the
+floorplan stage prints for the patched netlist, 700,549 um2, since the
+synthesized netlist lacks about 114,000 um2 of scan flip-flops. With the
+902,805 um2 of macros, 58% needs a core of 2,764,403 um2. At an aspect of
+1.3 and on the site and row grid this is 3,948 sites by 386 rows. The
+following table compares it with release 1.3.
+
+=================================  =========================  =========================
+Figure                             Release 1.3                Compact derivative
+=================================  =========================  =========================
+Die                                2,138.88 x 1,644.30 um     1,915.20 x 1,481.76 um
+Bounding-box area                  3,516,960 um2              2,837,868 um2
+Core inset (x, y)                  10.08 um, 11.34 um         10.08 um, 11.34 um
+Core                               2,118.72 x 1,621.62 um     1,895.04 x 1,459.08 um
+Notch                              642.72 x 578.34 um         none
+Standard-cell area at start        699,413 um2                700,549 um2
+Macro area                         902,805 um2                902,805 um2
+Free core area                     3,077,052 um2              2,765,015 um2
+Utilization at start               52.07%                     57.99%
+Macros, halos and channels         1,249,279 um2              1,276,845 um2
+Spare clusters outside halos       13,261 um2                 16,877 um2
+Open core                          1,815,771 um2              1,474,438 um2
+Start cells over open core         38.5%                      47.5%
+=================================  =========================  =========================
+
+The die area is below the specification's ceiling of 2,870,000 um2. The
+open core is the core less the notch, the macros, their 40 um halos, the
+channel between the channel buffers and the spare clusters outside the
+halos, measured on the placed trial of run compact-probe-c with a 1 um
+raster.
+
+12.2 Floorplan
+--------------
+
+The derivative keeps the notched macro's arrangement, which routed, and
+only the notch goes. The banks take the south corners and the north edge
+with their pin edges facing the core. The channel buffers face each other
+across a 160 um channel on the east edge, with the channel's mouth to the
+west and a soft blockage over it during global placement. Without the
+notch the pair stands midway between the south and north banks, so that E3
+and E1 keep about the same room in front of their pins (239 and 238 um), and the
+north-east corner above C0 becomes open core.
+
+=====  ==========================================  ===========  ========
+Macro  Place                                       Orientation  Pin edge
+=====  ==========================================  ===========  ========
+E2     South-west corner                           MX           North
+E3     South-east corner                           MX           North
+E0     North-west corner                           R0           South
+E1     North edge, two halos east of E0            R0           South
+C1     East edge, below the channel                MX           North
+C0     East edge, midway between the bank rows     R0           South
+=====  ==========================================  ===========  ========
+
+The plan first put C0 in the north-east corner, as the notched macro's
+C0 hung from the notch, and the bank that this displaced on the west edge.
+The global-route probes of ``runs/compact_probes.rst`` rejected both
+places of that bank. On the middle of the west edge, E1 and C1 stood at
+one height on both side edges and left 345 um between their halos for
+every route between the south and the north of the block: 13,500
+overflowing edges, 11,998 of them vertical, all at that height. Facing E2
+across a channel in the south-west corner, E1 left 20, but the channel's
+mouth drew the extrinsic access logic into one column beside the pair, and
+its nets took detours of up to 3 mm (-5.3 ns before repair).
+
+The arrangement taken left 148 overflowing edges at the channel's mouth,
+and its global routes ran 1.86 times the placed wire length, against 1.48
+in release 1.3, because Metal2 and Metal3 carried 60% and 65% of the
+tracks that the global router's adjustments leave. The derivative's
+global routing therefore keeps 30% of Metal2 and 25% of Metal3 for the
+detailed router, in place of 45% and 40%, which removed the overflow and
+gained 2 ns of slack before repair (run compact-probe-d).
+
+The cells at the start of placement fill 47.5% of the open core, against
+38.5% in release 1.3. The following table gives the standard-cell density
+of each region, the placed cells (spares, buffers and repairs included)
+over the region's area outside the macros' halos, on the placed trial of
+run compact-probe-c.
+
+=========================================  ========================  =======
+Region                                     Extent (um)               Density
+=========================================  ========================  =======
+South middle, between E2 and E3            x 696-1,220, y < 271      0.53
+West and middle, from E2 and E3 to E0, E1  x < 1,081, y 271-1,211    0.53
+East, between E3 and C1                    x > 1,081, y 271-470      0.52
+Channel between the channel buffers        y 662-822                 0.23
+North-east, above C0                       x > 1,081, y > 1,013      0.51
+=========================================  ========================  =======
+
+The placer spreads the cells evenly at about the placement density, and
+the soft blockage keeps the channel to the pin-side registers. The routing demand at the
+macros' pin edges was estimated from release 1.3's routed database (run
+release-1.4's base). Each bank's 114 signal nets crossed its halo's outer
+edge 106 to 133 times, nearly all on Metal2, which is below 9% of the
+Metal2 tracks along the 765 um edge. The channel buffers' 320 signal nets
+left their channel in 290 wires across its 160 um mouth, 159 on Metal3 and
+131 on Metal5, about half of the 571 horizontal tracks that the global
+router's adjustments leave there, and the mouth is where the probes found
+the remaining overflow. The derivative's banks and channel keep the same
+nets and edges, so the same demand is expected there.
+
+12.3 Placement bounds
+---------------------
+
+Global placement runs at a density of 0.50, as in release 1.3, which the
+start cells reach at 47.5% of the open core. Placement adds the spares,
+buffers and repairs, and the placed trial came to 61.47% of the core.
+Release 1.3 grew by 61,532 um2 from placement to routing (789,821 to
+851,353 um2), 2.2 points of the derivative's core. The routed block must
+stay below about 68% to route, and the floorplan check holds the placed
+derivative to 63.5%, twice that growth below the limit. The routed block
+is estimated at 63.6%.
+
+Global routing's repair rounds aim past the gate for detailed routing by
+an allowance for the antenna diodes that follow them. The derivative's
+first build inserted 363 diodes, against 2 in release 1.3, since more of
+its routes stay on Metal2 and Metal3, and they took the worst slack from
++0.450 to +0.045 ns, below the gate. Its allowance is therefore 0.45 ns in
+place of 0.2 ns (settings).
+
+12.4 Pins
+---------
+
+The pins keep the notched macro's order and layers. The chain pins stand
+on Metal3 at 7 tracks (2.94 um) at identical offsets on the west and east
+edges, in the widest height that no macro on either side edge or its halo
+covers, which the floorplan stage finds from the macro places. The south
+pins stand on Metal2 at 7 tracks (3.36 um) between E2 and E3. The 120
+pins span 399.84 um, centred on ``clk``, which is the 63rd pin, so the row
+runs from 747.84 to 1,147.68 um, 209.8 um west and 190.1 um east of the
+middle of the bank gap at 957.6 um. The halos leave 222.0 um on each
+side, and the stage stops where the row does not fit. The chain pins
+stand from 288.96 to 412.44 um on both side edges, between E2's and E3's
+halos and C1's. No pin stands on the north edge.
+
+12.5 Grid
+---------
+
+The grid is the notched macro's: Metal1 rails, TopMetal1 straps of 2.2 um
+at a pitch of 75.6 um, which are the VDD and VSS pins, and Metal5 straps
+over each SRAM. The derivative has 25 strap pairs against 28. Release 1.4
+dropped 0.112% on the worst rail at 55.3 mW, and the derivative's shorter
+rails and lower power put it at about 0.1% (estimate).
+
+12.6 Clock trees
+----------------
+
+The trees follow section 6 and the notched macro's clock-tree stage: leaf
+clusters of 8, repeaters 400 um apart, a latency trim to 2.2 ns at slow,
+SRAM branches 0.8 to 1.2 ns ahead of the registers' mean, and
+``s_axi_aclk`` balanced to the core tree at its port. The placed trial
+reached a mean of 2.099 ns at slow with 0.94 to 1.03 ns of SRAM advance,
+and the routed insertion delay is estimated at 2.45 ns, against 2.7 ns.
+
+Release 1.4's worst path (design review, K3) was launched by ``cfg_tag[1]``
+at 2.753 ns, late by the AXI clock's 0.5 ns window and the balance
+buffers, and captured by a loader clock gate whose clock pin sat at
+1.741 ns, since a gate's pin is early by the delay of the subtree behind
+it. Hold repair for the loader's registers, which share the path, put
+2.096 ns of delay cells on it, and 1.3 ns went in wire and buffers across
+the block. The trees keep that structure, since the gates must lead their
+registers. The derivative answers the cause by places. The register file
+and its spare AXI flip-flops stand west of the south banks beside the
+loader, and the loader's clock gates stand with their registers, so that
+the path loses its long wires and its gate's subtree stays short. The
+record gives the worst path from an AXI register into a core clock gate,
+with its slack and class.
+
+12.7 Spares
+-----------
+
+The spare plan of section 10 is spread over the new outline: the 7 by 6
+grid of sites, the same kinds per cluster, and every register within
+300 um of each kind of its domain and 200 um along either axis. The
+placed trial holds 33 clusters (9 sites dropped), 1,238 cells and
+20,728 um2. The register file is placed west of the south banks, so the
+clusters of the two lowest grid rows hold the three AXI flip-flops each
+(10 clusters) in place of the clusters between the south banks.
+
+Each cluster's spare flip-flops of a domain take their clock through a
+``sg13g2_slgcp_1`` of their own (``spare_clock_gate_NN_1``,
+``spare_axi_clock_gate_NN_1``) whose GATE and SCE pins both take
+``scan_en``. The clock passes in shift and under the flow's constraints,
+where ``scan_en`` is free, so the trees, hold repair and the chains treat
+the spare flip-flops as before. In the functional mode ``scan_en`` is 0,
+the gates stay closed, and the spare flip-flops draw no clock power. An
+early sign-off run on a placed trial with the gates (``signoff run
+signoff/hccc_decoder_compact.toml --early``) found every register clock
+pin clocked and no endpoint unconstrained in either mode, so the gates
+stand. A metal-only change that uses a spare flip-flop moves its gate's
+GATE pin from ``scan_en`` to the cluster's tie-high cell, which the ECO
+stage does for every spare flip-flop that it takes, and the spare check
+takes a gate on its tie-high as in use.
+
+12.8 Scripts
+------------
+
+The scripts read the outline kind (``outline_kind``: ``notched`` or
+``rectangle``), the macro places and the bounds from the settings file
+that the make variable ``SETTINGS`` names. The floorplan stage cuts no
+notch for a rectangle, centres the channel buffers and finds the chain
+band from the macro places. The LEF abstract's outline is then a rectangle
+equal to its SIZE, and the layout, abutment, utilization and floorplan
+checks judge a plain rectangle: the outline equals the SIZE, no placement
+blockage, no pin on the north edge. The notched branch is unchanged, which
+the byte-equal rebuild of releases 1.3 and 1.4 shows.
+
+12.9 Estimates
+--------------
+
+The plan's estimates are given in the following table beside release
+1.4's figures. Each is measured in the derivative's run records.
+
+=====================================  ==================  =====================
+Figure                                 Release 1.4         Compact estimate
+=====================================  ==================  =====================
+Routed instances                       39,828              about 40,500
+Die area                               3,516,960 um2       2,837,868 um2
+Utilization, start, placed, routed     52.07, 55.0, 57.0%  57.99, 61.5, 63.6%
+Routed wire length                     5.8 m               6.5 to 7 m
+Power, workload at 125 MHz             55.263 mW           about 54 mW
+Spare power                            1.726 mW            about 0.5 mW
+Insertion delay, slow                  2.564 ns            about 2.45 ns
+IR drop, worst rail                    0.112%              about 0.1%
+Run time to views, 6 threads           3,821 s (8)         about 4,500 s
+=====================================  ==================  =====================
+
+The spare power of release 1.3 was 0.835 mW in the clock tree for the 90
+spare flip-flops, 0.464 mW in the spare cells, whose only switching input
+was the flip-flops' clock, and 0.427 mW elsewhere. With the gates closed,
+the first two fall to the 43 gates' clock pins and their share of the
+tree, about a third of the tree part (estimate), and the derivative's
+power gains the shorter clock wires of the smaller core.

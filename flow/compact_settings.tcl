@@ -46,7 +46,15 @@ set south_pin_tracks   7
 set pin_depth          1.0
 
 # Layers
+# At this density the global router used 60% of Metal2 and 65% of Metal3
+# with the notched macro's shares and routed around the rest, so Metal2 and
+# Metal3 keep smaller shares for the detailed router.
 set rail_width         0.44
+set routing_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+
+# Setup that global routing's repair keeps for the antenna diodes. The
+# first build's 363 diodes took the worst slack from +0.450 to +0.045 ns.
+set antenna_allowance  0.45
 set signal_layers      Metal2-TopMetal1
 set top_layer          TopMetal1
 

@@ -49,7 +49,13 @@ set south_pin_tracks   7
 set pin_depth          1.0
 
 # Layers
+# Global routing keeps a share of each layer's tracks for the detailed
+# router, the most on Metal2 for pin access.
 set rail_width         0.44
+set routing_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+
+# Setup that global routing's repair keeps for the antenna diodes
+set antenna_allowance  0.2
 set signal_layers      Metal2-TopMetal1
 set top_layer          TopMetal1
 

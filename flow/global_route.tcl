@@ -25,14 +25,11 @@ read_sdc $::env(SDC_FILE)
 # Global routing
 # ------------------------------------------------------------------------------
 
-# Tracks follow the cell grid (see the floorplan), and each layer keeps a
-# share of its tracks for the detailed router. Metal2 keeps the most, for
-# pin access.
-set_global_routing_layer_adjustment Metal2    0.45
-set_global_routing_layer_adjustment Metal3    0.4
-set_global_routing_layer_adjustment Metal4    0.1
-set_global_routing_layer_adjustment Metal5    0.1
-set_global_routing_layer_adjustment TopMetal1 0.1
+# Tracks follow the cell grid (see the floorplan), and each layer keeps the
+# share of its tracks for the detailed router that the settings give.
+dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 set congestion $::env(REPORT_DIR)/congestion.rpt
 file delete -force $congestion
@@ -92,9 +89,8 @@ set repair_rounds    3
 # Antenna diodes load the nets that they guard, and in the trial they took
 # the worst slack from +0.206 to +0.034 ns after repair. Repair after
 # antenna repair stops with EST-0104 (inconsistent parasitics state), so the
-# rounds aim 0.2 ns past the gate for the diodes, and antenna repair follows
-# them once.
-set antenna_allowance 0.2
+# rounds aim past the gate by the settings' allowance for the diodes, and
+# antenna repair follows them once.
 
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     repair_design -slew_margin 20 -cap_margin 20

@@ -73,7 +73,7 @@ run dropped-4's byte for byte, the SPEF files and the spare map included,
 and the Liberty models, constraints and spare map equal those kept in
 ``views/``. The change is therefore run dropped-4's, whose record gives
 its spares, nets, passes and masks (``release_1_4_trial.rst``, section 5):
-102 spares in seven clusters, 157 nets routed again on Metal1 to Metal4,
+102 spares in seven clusters, 159 nets routed again on Metal1 to Metal4,
 no clock net among them, three held signal nets released, and no gate
 over the antenna ratio after the antenna pass. The pass log of the run
 repeats the trial's:
@@ -128,8 +128,10 @@ release 1.3's base, with its base layers, clock trees, pins and outline
 equal. It counted 159 nets routed again, where the stage's list of
 changed nets holds 157: a comparison of the two DEF files' net sections
 shows that the list leaves out two of the three held nets that the stage
-released, ``free_buffer`` and ``net_tree_1_net1327``. Coverage is 100% of the patched RTL's lines and 98.7% of its
-branches. The draw is the base's, with the same five survivors (4, 5, 13,
+released, ``free_buffer`` and ``net_tree_1_net1327``. The union of the
+list and the released nets in this run's work folder holds the 159, and
+the stage now writes it as ``rerouted_nets.txt`` (design review, K2).
+Coverage is 100% of the patched RTL's lines and 98.7% of its branches. The draw is the base's, with the same five survivors (4, 5, 13,
 22 and 23), and none of the 30 falls in the new logic. Every figure of
 the report equals that of the trial's sign-off of run dropped-4.
 

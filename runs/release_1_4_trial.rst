@@ -197,7 +197,7 @@ Diodes                                 not estimated         7, 2 of them in the
 Spares used                            90 to 110             102
 Clusters                               01 to 03, 07, 08      01 to 03, 06 to 08, 16
 Longest new connection                 about 450 um          859 um, buffered
-Nets routed again                      not estimated         157
+Nets routed again                      not estimated         159
 Held nets routed again                 not estimated         3 signal nets, no clock
 Setup, drop event into status_drop     about +1.5 ns         +1.37 ns
 Setup, count                           not estimated         +3.48 ns or more

@@ -69,7 +69,7 @@ reproduced on the base, are in `runs/release_1_3.rst`.
 | Size | Instances by class; at most 64,000 cells | Release 1.3's instances, none added or removed: 39,828 routed, logic 21,636, scan flip-flops 7,965, clock gates 62, clock tree 1,609, trees of wide nets 2,305, timing and hold repair 3,450, tie 1,283, antenna 555, spares 957 (102 in use), SRAM 6 (fill and decap left out); 29,754 logic and scan cells in the patched synthesis | Met |
 | Utilization | 52% at the start of placement, without the spares | 52.07% without the spares, 52.55% with them | Met |
 | Spare reach | Every register within 300 um of each spare kind of its domain, 200 um along one axis | 294 um (194 um) for `clk`, 224 um (141 um) for `s_axi_aclk`, on release 1.3's places | Met |
-| Metal-only ECO | Release 1.4's change on release 1.3's final database, on its spares, with the same limits; no cell inserted, sized or moved | 102 spares wired, 157 nets routed on Metal1 to Metal4, no clock net; the frozen check passed (base layers, clock trees, pins and outline of release 1.3); masks Metal1 to TopMetal1 and their vias changed | Met |
+| Metal-only ECO | Release 1.4's change on release 1.3's final database, on its spares, with the same limits; no cell inserted, sized or moved | 102 spares wired, 159 nets routed again on Metal1 to Metal4, three released held nets among them, no clock net; the frozen check passed (base layers, clock trees, pins and outline of release 1.3); masks Metal1 to TopMetal1 and their vias changed | Met |
 | Outline | About 1.3:1, notch 30% by 35%, fixed at RTL freeze | 2,138.88 by 1,644.30 um, notch 642.72 by 578.34 um, nothing drawn in it | Met, frozen |
 | Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches of the patched RTL | Met |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20, the draw and survivors of release 1.0 | Open (pending) |
@@ -101,7 +101,10 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make views` | LEF, Liberty, netlist, SPEF and an SDC for each mode from the final database |
 | `make picture` | The floorplan, clock-tree and spare-cell pictures of the final database, without routing |
 | `make signoff-scripts` | The project's own checks (scan shift, four-state reset, clock, pass-through, Liberty, abutment, layout, utilization, spare cells) |
-| `make signoff` | Everything from a clean checkout: release 1.3's base with its sign-off and own checks (`make signoff-base`) beside release 1.4's ECO with its own (`make eco-signoff`) |
+| `make signoff` | Everything from a clean checkout: the compact derivative's build, sign-off and own checks (`make compact-signoff`) beside release 1.3's base with its sign-off and own checks (`make signoff-base`) and release 1.4's ECO with its own (`make eco-signoff`) |
+| `make compact-TARGET` | Any target above on the compact derivative, with `flow/compact_settings.tcl`, in `build/compact/` at 6 threads |
+| `make compact-signoff` | The derivative's build, views, sign-off (`signoff/hccc_decoder_compact.toml`, in `build/compact/signoff/`) and own checks |
+| `make compact-eco-trial` | The trial patch on the derivative's final database, in `build/compact/eco_trial/`, judged by `signoff/hccc_decoder_compact_trial.toml --only frozen` |
 | `make eco-sources` | Copies of the RTL and the bench with the patches of `eco/` applied, and the design file that names them, in `build/eco_metal/` |
 | `make eco-metal` | The metal-only ECO of `eco/` (release 1.4's STATUS.DROPPED and ID.VERSION) on the final database, in `build/eco_metal/` |
 | `make eco-signoff` | The ECO's views, its sign-off (`signoff/hccc_decoder_eco.toml`, in `build/signoff-eco/`) and the own checks on its database |
@@ -115,7 +118,8 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 The test command is `.ci/run`, which runs
 `signoff run signoff/hccc_decoder.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks (`make ci-flow`), the early
-sign-off on the placed database, and `make check-floorplan`.
+sign-off on the placed database, and `make check-floorplan`, and then the
+same three steps on the compact derivative.
 
 ## Release 1.4
 
@@ -161,7 +165,7 @@ for byte. The trial ran the change four times: runs dropped-1 to dropped-3
 missed setup on the drop event's path, by 14.6 ns with ABC's mapping
 spread over nine clusters and by 1.5 ns with the gates pinned, and run
 dropped-4 registered the drop event. The change took 102 spares in seven
-clusters and routed 157 nets on Metal1 to Metal4, no clock net among them.
+clusters and routed 159 nets again on Metal1 to Metal4, no clock net among them.
 Two of those nets lose wires on Metal5 and TopMetal1, so the masks from
 Metal1 to TopMetal1 change with their vias. Setup fell from +0.081 ns to
 +0.072 ns on the base's worst path, a clock-gate enable path that the
