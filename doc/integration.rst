@@ -499,7 +499,44 @@ Static IR drop, worst rail                  1.34 mV (0.112%)      1.29 mV (0.107
 ==========================================  ====================  ====================
 
 
-10 Not signed off
+10 Compact derivative
+=====================
+
+The compact derivative has release 1.4's function, ports and registers in
+a plain rectangle with no notch (specification, section 12). Its module
+and LEF macro keep the name ``hccc_decoder``, since its ports and function
+are release 1.4's, so the two footprints share the cell name and a top
+takes one of them. A receiver that takes the derivative places its frame
+buffers outside the macro row and keeps the notched macro's views out of
+its libraries.
+
+The layout figures below come from run compact-2, the derivative's first
+routed build, whose clock trees are being reworked (``runs/compact_build.rst``).
+The outline, pins and straps follow from the settings and stay with the
+rework; the timing, power and IR-drop figures of the derivative will come
+from its sign-off run.
+
+=============================================  =====================================
+Figure                                         Value
+=============================================  =====================================
+Outline (LEF SIZE)                             1,915.20 x 1,481.76 um, no notch
+Chain pins, west and east edges                Metal3, y = 288.96 to 412.44 um
+South pins (AXI4-Lite, clocks, reset, test)    Metal2, x = 747.84 to 1,147.68 um
+``clk`` and ``s_axi_aclk``                     x = 956.16 and 959.52 um
+VDD and VSS straps (TopMetal1, 2.2 um)         25 each at a 75.6 um pitch, the first
+                                               at x = 60.38 and 22.58 um
+=============================================  =====================================
+
+The chain pins keep the notched macro's order, layer and 2.94 um pitch,
+and the south pins its order, layer and 3.36 um pitch, at other offsets.
+Four abutted derivatives meet at their shared edges as the notched
+instances do. To take the derivative in place of the notched macro, a top
+changes the instance's LEF, GDS, Liberty models, netlist and SPEF, moves
+its straps' connections to the derivative's strap positions, places its
+frame buffers elsewhere, and balances its tree to the derivative's
+insertion delay once it is signed off.
+
+11 Not signed off
 =================
 
 The macro is not signed off, because of the one open item below. The

@@ -65,6 +65,12 @@ set top_layer          TopMetal1
 set spare_clock_gates  1
 set spare_axi_rows     2
 
+# Clock trees in the buffer channel
+# In the first routed build the builder's trunk buffers stood in the
+# channel between the channel buffers, and their routes ran round through
+# its mouth, to 3.18 ns at the latest register.
+set clear_buffer_channel   1
+
 # Scan
 set scan_chains        8
 set axi_scan_chain     7

@@ -66,6 +66,12 @@ dropped-2     local    ECO             -1.480    -         +0.052     -         
 dropped-3     local    ECO             -1.695    -         +0.052     -         0      not taken
 dropped-4     e51f50b  ECO, sign-off   +0.072    0.000     +0.051     -         0      851,353
 release-1.4   10b8723  Sign-off        +0.072    0.000     +0.051     0         0      851,353
+compact-pr-a  e28ccf4  Global route    -4.479    -320.971  -0.349     13,500    -      not taken
+compact-pr-b  e28ccf4  Global route    -5.308    -832.986  -0.479     20        -      not taken
+compact-pr-c  6a30ddc  Global route    -7.016    -888.971  -1.524     148       -      not taken
+compact-pr-d  02f4677  Global route    -4.967    -468.731  -0.610     0         -      not taken
+compact-pr-e  6a30ddc  Global route    -7.016    -888.971  -1.524     148       -      not taken
+compact-1     02f4677  Global route    +0.045    0.000     -0.197     0         -      not taken
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
 Records
@@ -206,3 +212,17 @@ rows equal release-1.3's, since the base is the same layout. It is written by ``
   ``SIGNOFF OPEN`` with the mutants open, every own check passed on both
   databases, and the release runs of both failed on the mutants alone.
   WNS, hold and area are the ECO's (``release_1_4.rst``).
+* compact-pr-a to compact-pr-e: the global-route probes of the compact
+  derivative's floorplan, the first routing of the global-route stage
+  before its repair rounds, at 6 threads (probe e at 4). Probes a and b
+  ran in working trees ahead of commit e28ccf4 with E1 on the west edge and
+  facing E2, probe c with the notched macro's arrangement, probe d with
+  smaller track shares on Metal2 and Metal3, and probe e with
+  routability-driven placement in a scratch copy. WNS, TNS and hold are
+  before repair (``compact_probes.rst``).
+* compact-1: the derivative's first build, with probe d's floorplan, in
+  the working tree that commit 02f4677 holds but for the antenna
+  allowance. Global routing's repair reached +0.450 ns, and its 363
+  antenna diodes took the worst slack to +0.045 ns, below the gate of
+  0.17 ns for detailed routing, so the stage stopped. The allowance for
+  the diodes became 0.45 ns (``compact_build.rst``).

@@ -1,0 +1,95 @@
+..
+   ==========================================================================
+   compact_build.rst
+   First builds of the compact derivative
+   ==========================================================================
+
+=====================================================
+Runs compact-1 and compact-2: First Builds
+=====================================================
+
+The first two builds of the compact derivative took the floorplan of the
+global-route probes (``compact_probes.rst``, probes c and d) through the
+whole flow with ``make compact-views`` at 6 threads, in the working trees
+that commits 02f4677 and its successor hold.
+
+1 Run compact-1: the gate for detailed routing
+==============================================
+
+Global routing left no overflowing edge, and its two repair rounds took
+the worst setup slack from -4.967 ns to +0.298 and +0.450 ns. Antenna
+repair then inserted 363 diodes, against 2 in release 1.3's global
+routing, and the stage stopped at its gate for detailed routing:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 356 diodes.
+   [INFO GRT-0015] Inserted 7 diodes.
+   Error: global_route.tcl, 132 global routing leaves 0 overflowing edges and 0.045 ns of setup slack
+
+The worst path ran from the core reset synchronizer through the reset tree
+into the enable of SISO A's clock gate, whose clock pin stood at 0.926 ns,
+with 2.0 ns in one ``sg13g2_nand2_1`` on a long net. The repair rounds aim
+past the gate by an allowance for the diodes, 0.2 ns from release 1.3's
+trial, and these diodes took 0.405 ns. More of the derivative's routes
+stay on Metal2 and Metal3, whose smaller track shares the probes chose, so
+more long runs reach a gate without a higher layer. The allowance became a
+setting, 0.45 ns for the derivative.
+
+2 Run compact-2: detailed routing
+=================================
+
+With the allowance, the repair rounds reached +0.404 and +0.650 ns, and
+antenna repair (382 and 18 diodes) left +0.357 ns with no overflow at the
+gate. Detailed routing took 2,975 s, with three rounds of antenna repair
+(226, 15 and 4 nets), and ended with no router or antenna violation. The
+extracted timing after it read:
+
+.. code-block:: text
+
+   Router violations 0
+   Antenna violations 0 after 3 repair rounds
+   clk        slow  mean 2.432  min 2.137  max 3.182  spread 1.045 ns  (7854 registers)
+   slow  u_e3.u_sram.u_macro/A_CLK                    arrival 1.105  advance 1.327 ns
+   slow  setup WNS  -0.226 TNS    -0.286   hold WNS  -0.320 TNS    -5.561 ns
+   fast  setup WNS   3.590 TNS     0.000   hold WNS  -0.340 TNS   -20.428 ns
+
+The clock trees came out of routing well past their estimates. With
+placement estimates the database's latest register stood at 2.290 ns and
+the spread was 0.309 ns; routed, 1,778 of the 7,854 registers arrive after
+2.7 ns, the latest at 3.182 ns, and the SRAM pins lead the later mean by
+up to 1.33 ns, above the 1.2 ns bound. Tracing the latest register back
+to the port showed why. The builder had put trunk and delay buffers
+(``clkbuf_2_2_0_clk``, ``delaybuf_34_clk`` and ``delaybuf_35_clk``) in the
+channel between the channel buffers, whose only way out is its mouth to
+the west, and three spare clusters stood in it too. A leaf at 423 um
+drove spare cluster 17's clock gate at 714 um in the channel over a route
+round C1, 0.75 ns for one stage:
+
+.. code-block:: text
+
+   spare_clock_gate_17_1    sg13g2_slgcp_1  at 1772.2  714.4  arrival 2.925
+   clkbuf_leaf_17_clk       sg13g2_buf_4    at 1585.9  423.4  arrival 2.179
+   delaybuf_36_clk          sg13g2_buf_16   at 1299.4  423.4  arrival 1.684
+   delaybuf_35_clk          sg13g2_buf_8    at 1284.5  710.6  arrival 1.327
+   clkbuf_2_2_0_clk         sg13g2_buf_8    at 1253.8  710.6  arrival 0.949
+
+In release 1.3 the channel lay under the notch at the east edge, out of
+the trees' way. In the derivative it stands in the middle of the east
+edge, across the paths from the clock pin to the east half of the block.
+
+3 Fix
+=====
+
+A setting of the derivative keeps the trees' trunk out of the channel:
+the clock-tree stage moves every tree buffer in the channel that drives a
+load outside it to just west of the mouth, before the trees are trimmed
+and balanced. The notched macro's settings leave it off.
+
+The spare clusters stay in the channel. A placed trial that kept them out
+of the channel's soft blockage, as out of a macro's halo, placed 27
+clusters in place of 33 and left the channel's pin-side registers 465 um
+from the nearest cluster (``u_channel_store.capture1[19]``), against the
+plan's 300 um, so the spare check failed and the keep-out was dropped. The
+clock of the three clusters in the channel is left to the next build's
+trees.

@@ -32,6 +32,13 @@ own check on both databases, and on the change's the frozen check against
 release 1.3's base layers. Sign-off's verdict is `SIGNOFF OPEN` for both
 configurations, with the mutants as the only open item.
 
+A compact derivative, to be released as 1.5, has release 1.4's function
+as a plain rectangle of 1,915.20 by 1,481.76 um (2,837,868 um2 against
+3,516,960 um2) at 58% starting utilization, for a receiver that keeps its
+frame buffers outside the macro row. It is built by the same scripts from
+`flow/compact_settings.tcl` and is not yet signed off (section Compact
+derivative).
+
 ![Clock trees of run release-1.3: buffers coloured by size, sg13g2_buf_4 leaves in blue, sg13g2_buf_8 trunk and delay buffers in orange, sg13g2_buf_16 in red and the 62 clock gates in purple](runs/clock_tree.png)
 
 ## Targets
@@ -120,6 +127,40 @@ The test command is `.ci/run`, which runs
 the flow through placement with its checks (`make ci-flow`), the early
 sign-off on the placed database, and `make check-floorplan`, and then the
 same three steps on the compact derivative.
+
+## Compact derivative
+
+The compact derivative is release 1.4's RTL and bench, with the patches of
+`eco/` applied to copies, hardened again as a plain rectangle, with the
+module name `hccc_decoder`, release 1.4's ports and pin order, and a
+floorplan, grid, clock trees, scan chains and spares of its own
+(specification, section 12). A top takes either footprint. Its sign-off
+configuration is `signoff/hccc_decoder_compact.toml`, with the
+specification's limits for it and a die-area ceiling of 2,870,000 um2, and
+its views will stand in `views/compact/`.
+
+The floorplan is the notched macro's arrangement without the notch, which
+four global-route probes chose over the plan's first arrangement
+(`runs/compact_probes.rst`). The first routed build, run compact-2, routed
+with no router or antenna violation, but its clock trees ran late: the
+builder had put trunk buffers in the channel between the channel buffers,
+whose routes ran round through its mouth, and 1,778 registers arrived
+after 2.7 ns, the latest at 3.182 ns (`runs/compact_build.rst`). The
+clock-tree stage now moves such buffers out of the channel, and the next
+build, its sign-off and the release run are still to come. Until then the
+derivative's targets stand open in this README, and no figure of it is a
+sign-off figure.
+
+| Target | Specification | Run compact-2 | Status |
+|---|---|---|---|
+| Die area | At most 2,870,000 um2 | 2,837,868 um2 (1,915.20 x 1,481.76 um) | Met |
+| Utilization at start | 58% | 57.99% | Met |
+| Utilization after placement | At most 63.5% (derived bound) | 61.47% | Met |
+| Global routing | No overflow | 0 overflowing edges | Met |
+| Detailed routing | No violation | 0 router and antenna violations | Met |
+| `clk` insertion at slow | At most 2.7 ns | 3.182 ns at the latest register after routing, before the ECO stage | Missed, fix in the clock-tree stage |
+| SRAM clock advance | 0.8 to 1.2 ns at slow | 1.206 to 1.327 ns after routing | Missed, follows the insertion |
+| Setup and hold, sign-off | Met at slow and fast | Not yet run | Open |
 
 ## Release 1.4
 
