@@ -689,12 +689,12 @@ testbench's run list.
        clock pin sits at 1.741 ns, with 2.096 ns of hold delay cells and
        1.3 ns of wire and buffers on it.
      - Medium
-     - The derivative keeps the trees, since a gate must lead its
-       registers, and shortens the path by places: the register file and
-       its spare AXI flip-flops west of the south banks beside the loader,
-       and the gates with their registers (specification, section 12.6).
-     - The derivative's record, with the worst path from an AXI register
-       into a core clock gate, its slack and class
+     - Open. The derivative keeps the trees, since a gate must lead its
+       registers, and its register file and loader stand about 550 um
+       apart as before, so no fix for the path is in place yet
+       (specification, section 12.6).
+     - The derivative's sign-off record, with the worst path from an AXI
+       register into a core clock gate, its slack and class
 
    * - K4
      - Of release 1.3's 1.726 mW of spare power, 0.835 mW is the clock

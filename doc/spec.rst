@@ -1175,11 +1175,14 @@ buffers, and captured by a loader clock gate whose clock pin sat at
 it. Hold repair for the loader's registers, which share the path, put
 2.096 ns of delay cells on it, and 1.3 ns went in wire and buffers across
 the block. The trees keep that structure, since the gates must lead their
-registers. The derivative answers the cause by places. The register file
-and its spare AXI flip-flops stand west of the south banks beside the
-loader, and the loader's clock gates stand with their registers, so that
-the path loses its long wires and its gate's subtree stays short. The
-record gives the worst path from an AXI register into a core clock gate,
+registers. In the derivative the register file stands between the south
+banks, as before, and the loader in the east band above E3, about 550 um
+away, so the path keeps its length. No change to the trees or the gates'
+places is made for it yet. After the clock trees of probe c the worst
+path into a loader clock gate read +0.075 ns on placement estimates,
+launched in the core domain by ``own_llr_tag[1]``, and the record of the
+signed-off build
+will give the worst path from an AXI register into a core clock gate,
 with its slack and class.
 
 12.7 Spares
@@ -1189,9 +1192,11 @@ The spare plan of section 10 is spread over the new outline: the 7 by 6
 grid of sites, the same kinds per cluster, and every register within
 300 um of each kind of its domain and 200 um along either axis. The
 placed trial holds 33 clusters (9 sites dropped), 1,238 cells and
-20,728 um2. The register file is placed west of the south banks, so the
+20,728 um2. The register file is placed between the south banks, as in
+release 1.3, but the narrower core leaves one grid site there, so the
 clusters of the two lowest grid rows hold the three AXI flip-flops each
-(10 clusters) in place of the clusters between the south banks.
+(10 clusters), which keeps every AXI register within 192 um of one on the
+placed trial.
 
 Each cluster's spare flip-flops of a domain take their clock through a
 ``sg13g2_slgcp_1`` of their own (``spare_clock_gate_NN_1``,

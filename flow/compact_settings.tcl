@@ -60,16 +60,10 @@ set top_layer          TopMetal1
 
 # Spares
 # The spare flip-flops of each cluster take their clock through a gate of
-# their own. The register file is placed west of the south banks, so the
-# clusters of the two lowest grid rows hold AXI flip-flops too.
+# their own. Only one grid site lies between the narrower core's south
+# banks, so the clusters of the two lowest grid rows hold AXI flip-flops.
 set spare_clock_gates  1
 set spare_axi_rows     2
-
-# Clock trees in the buffer channel
-# In the first routed build the builder's trunk buffers stood in the
-# channel between the channel buffers, and their routes ran round through
-# its mouth, to 3.18 ns at the latest register.
-set clear_buffer_channel   1
 
 # Scan
 set scan_chains        8

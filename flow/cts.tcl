@@ -130,33 +130,6 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
-# Tree buffers out of the buffer channel
-# Where the channel buffers stand in the middle of the east edge, the
-# builder can put trunk buffers in their channel, whose only way out is its
-# mouth, and their routes then run round. A tree buffer in the channel that
-# drives a load outside it moves just west of the mouth.
-if {$clear_buffer_channel} {
-    set lower [[find_inst $block [dict get $macro_plan c1 inst]] getBBox]
-    set upper [[find_inst $block [dict get $macro_plan c0 inst]] getBBox]
-    set mouth [expr {[$lower xMin] - [lindex [to_dbu $macro_halo] 0]}]
-    set moved {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
-        lassign [$inst getLocation] x y
-        if {$x < [$lower xMin] || $y < [$lower yMax] || $y >= [$upper yMin]} continue
-        set outside 0
-        foreach load [[[$inst findITerm X] getNet] getITerms] {
-            if {![$load isInputSignal]} continue
-            lassign [[$load getInst] getLocation] load_x load_y
-            if {$load_x < [$lower xMin] || $load_y < [$lower yMax] || $load_y >= [$upper yMin]} { incr outside }
-        }
-        if {!$outside} continue
-        $inst setLocation $mouth $y
-        lappend moved [$inst getName]
-    }
-    puts "Tree buffers moved out of the buffer channel: [llength $moved] $moved"
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1

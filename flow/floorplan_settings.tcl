@@ -59,9 +59,6 @@ set antenna_allowance  0.2
 set signal_layers      Metal2-TopMetal1
 set top_layer          TopMetal1
 
-# Clock trees in the buffer channel
-set clear_buffer_channel   0
-
 # Scan
 set scan_chains        8
 set axi_scan_chain     7

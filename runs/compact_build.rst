@@ -5,10 +5,10 @@
    ==========================================================================
 
 =====================================================
-Runs compact-1 and compact-2: First Builds
+Runs compact-1 to compact-3: First Builds
 =====================================================
 
-The first two builds of the compact derivative took the floorplan of the
+The first builds of the compact derivative took the floorplan of the
 global-route probes (``compact_probes.rst``, probes c and d) through the
 whole flow with ``make compact-views`` at 6 threads, in the working trees
 that commits 02f4677 and its successor hold.
@@ -59,7 +59,8 @@ placement estimates the database's latest register stood at 2.290 ns and
 the spread was 0.309 ns; routed, 1,778 of the 7,854 registers arrive after
 2.7 ns, the latest at 3.182 ns, and the SRAM pins lead the later mean by
 up to 1.33 ns, above the 1.2 ns bound. Tracing the latest register back
-to the port showed why. The builder had put trunk and delay buffers
+to the port found long stages round the channel buffers. The builder had
+put trunk and delay buffers
 (``clkbuf_2_2_0_clk``, ``delaybuf_34_clk`` and ``delaybuf_35_clk``) in the
 channel between the channel buffers, whose only way out is its mouth to
 the west, and three spare clusters stood in it too. A leaf at 423 um
@@ -76,15 +77,35 @@ round C1, 0.75 ns for one stage:
 
 In release 1.3 the channel lay under the notch at the east edge, out of
 the trees' way. In the derivative it stands in the middle of the east
-edge, across the paths from the clock pin to the east half of the block.
+edge, across the paths from the clock pin to the east half of the block,
+which made it the first suspect.
 
-3 Fix
-=====
+3 Run compact-3: trunk buffers out of the channel
+=================================================
 
-A setting of the derivative keeps the trees' trunk out of the channel:
-the clock-tree stage moves every tree buffer in the channel that drives a
-load outside it to just west of the mouth, before the trees are trimmed
-and balanced. The notched macro's settings leave it off.
+Run compact-3 tried a fix in a scratch copy at 4 threads, through global
+routing: the clock-tree stage moved every tree buffer in the channel that
+drove a load outside it to just west of the mouth, before the trees were
+trimmed and balanced. It moved nine (``clkbuf_2_2_0_clk``,
+``clkbuf_2_3_0_clk``, four ``clkbuf_5_*_0_clk_regs`` and three delay
+buffers). The trees met their estimate after the stage as before (latest
+register 2.280 ns at slow), but global routing's extraction put them
+later than compact-2's:
+
+.. code-block:: text
+
+   compact-2  clk  slow  mean 2.295  min 2.033  max 2.952  spread 0.919 ns
+   compact-3  clk  slow  mean 2.565  min 2.177  max 3.494  spread 1.317 ns
+
+The buffers in the channel are therefore not the cause, or not the only
+one, and the move was taken out again. The lateness grows between the
+trees' placement estimate and the routed extraction in both runs, so the
+clock nets' routes at this density are the next thing to measure: their
+routed length against their estimate, net by net, and the layers that
+they take.
+
+4 Spare clusters in the channel
+===============================
 
 The spare clusters stay in the channel. A placed trial that kept them out
 of the channel's soft blockage, as out of a macro's halo, placed 27

@@ -142,14 +142,15 @@ its views will stand in `views/compact/`.
 The floorplan is the notched macro's arrangement without the notch, which
 four global-route probes chose over the plan's first arrangement
 (`runs/compact_probes.rst`). The first routed build, run compact-2, routed
-with no router or antenna violation, but its clock trees ran late: the
-builder had put trunk buffers in the channel between the channel buffers,
-whose routes ran round through its mouth, and 1,778 registers arrived
-after 2.7 ns, the latest at 3.182 ns (`runs/compact_build.rst`). The
-clock-tree stage now moves such buffers out of the channel, and the next
-build, its sign-off and the release run are still to come. Until then the
-derivative's targets stand open in this README, and no figure of it is a
-sign-off figure.
+with no router or antenna violation, but its clock trees ran late: after
+routing 1,778 registers arrived after 2.7 ns, the latest at 3.182 ns,
+where the placement estimate had put the latest at 2.290 ns
+(`runs/compact_build.rst`). Moving the trunk buffers that the builder had
+put in the channel between the channel buffers out of it made the trees
+later still at global routing (run compact-3), so
+the cause is still being measured, and the derivative's sign-off and the
+release run are still to come. Until then the derivative's targets stand
+open in this README, and no figure of it is a sign-off figure.
 
 | Target | Specification | Run compact-2 | Status |
 |---|---|---|---|
@@ -158,7 +159,7 @@ sign-off figure.
 | Utilization after placement | At most 63.5% (derived bound) | 61.47% | Met |
 | Global routing | No overflow | 0 overflowing edges | Met |
 | Detailed routing | No violation | 0 router and antenna violations | Met |
-| `clk` insertion at slow | At most 2.7 ns | 3.182 ns at the latest register after routing, before the ECO stage | Missed, fix in the clock-tree stage |
+| `clk` insertion at slow | At most 2.7 ns | 3.182 ns at the latest register after routing, before the ECO stage | Missed, cause open |
 | SRAM clock advance | 0.8 to 1.2 ns at slow | 1.206 to 1.327 ns after routing | Missed, follows the insertion |
 | Setup and hold, sign-off | Met at slow and fast | Not yet run | Open |
 
