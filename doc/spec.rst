@@ -1203,7 +1203,9 @@ Each cluster's spare flip-flops of a domain take their clock through a
 ``spare_axi_clock_gate_NN_1``) whose GATE and SCE pins both take
 ``scan_en``. The clock passes in shift and under the flow's constraints,
 where ``scan_en`` is free, so the trees, hold repair and the chains treat
-the spare flip-flops as before. In the functional mode ``scan_en`` is 0,
+the spare flip-flops as before. Each gate drives its flip-flops directly,
+so the tree builder is to build no tree below a spare gate; run compact-2
+found two buffers below each (``runs/compact_build.rst``). In the functional mode ``scan_en`` is 0,
 the gates stay closed, and the spare flip-flops draw no clock power. An
 early sign-off run on a placed trial with the gates (``signoff run
 signoff/hccc_decoder_compact.toml --early``) found every register clock

@@ -80,6 +80,38 @@ the trees' way. In the derivative it stands in the middle of the east
 edge, across the paths from the clock pin to the east half of the block,
 which made it the first suspect.
 
+The ECO stage's three rounds (1,450, 710 and 414 s) then closed setup and
+hold on the flow's extraction, and the final database and GDS were
+written. The final database holds 41,602 instances, fill and decap left
+out, and 883,390 um2 of cells, 64.60% of the core with the macros, against
+the plan's estimate of 63.6% and the 68% that routes:
+
+.. code-block:: text
+
+   After the ECO
+   slow  setup WNS   0.134 TNS     0.000   hold WNS   0.165 TNS     0.000 ns
+   fast  setup WNS   3.355 TNS     0.000   hold WNS   0.050 TNS     0.000 ns
+   5 slew, capacitance and fanout violations
+   clk        slow  mean 2.435  min 2.083  max 3.227  spread 1.143 ns  (7854 registers)
+
+The views then stopped at the spare map, whose check failed on all 43
+spare clock gates:
+
+.. code-block:: text
+
+   FAIL  every free spare is tied, open and placed as planned, 0 in use
+     {spare_clock_gate_33_1: clocks clkbuf_0_spare_clock_gate_33_1_net, not the cluster's flop cells} ...
+
+The tree builder had built a tree of two buffers below each spare gate
+for its three flip-flops a few microns away, which adds 86 buffers and
+about 0.26 ns to each spare flip-flop's clock, and the spare flip-flops
+were the latest registers of the block. The plan has each gate drive its
+flip-flops directly. The installed tree builder has no ``-skip_nets``
+(STA-0562 in a trial of the clock-tree stage), so the stage must give it
+the list of nets to build (``-clk_nets``): the clock ports' nets and every
+gated net but the spare gates'. That is the next build's change, with the
+clock nets' layers.
+
 3 Run compact-3: trunk buffers out of the channel
 =================================================
 
@@ -99,10 +131,24 @@ later than compact-2's:
 
 The buffers in the channel are therefore not the cause, or not the only
 one, and the move was taken out again. The lateness grows between the
-trees' placement estimate and the routed extraction in both runs, so the
-clock nets' routes at this density are the next thing to measure: their
-routed length against their estimate, net by net, and the layers that
-they take.
+trees' placement estimate and the routed extraction in both runs. A count
+of the clock nets' wires in compact-2's routed DEF against the boxes of
+their pins, beside release 1.3's, reads:
+
+=====================================  ==================  ==================
+Figure                                 Release 1.3         Run compact-2
+=====================================  ==================  ==================
+Clock nets                             1,551               1,744
+Routed length over pin boxes           1.21                1.23
+Routed on Metal2 and Metal3            90%                 88%
+Worst net, routed over box             2.34                3.58
+=====================================  ==================  ==================
+
+The trees route as long in sum as release 1.3's, but a few of their nets
+run three to four times their box (``clknet_5_29_0_clk_regs``, 1,388 um
+for 388 um, and ``clknet_6_42__leaf_u_siso_b.gated_clk``, 1,827 um for
+515 um), nearly all on the resistive Metal2 and Metal3. Those nets and the
+layers that the trees may take are the next build's subject.
 
 4 Spare clusters in the channel
 ===============================

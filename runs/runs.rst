@@ -72,7 +72,7 @@ compact-pr-c  6a30ddc  Global route    -7.016    -888.971  -1.524     148       
 compact-pr-d  02f4677  Global route    -4.967    -468.731  -0.610     0         -      not taken
 compact-pr-e  6a30ddc  Global route    -7.016    -888.971  -1.524     148       -      not taken
 compact-1     02f4677  Global route    +0.045    0.000     -0.197     0         -      not taken
-compact-2     b9fdaff  ECO             -0.226    -0.286    -0.340     0         0      not taken
+compact-2     b9fdaff  ECO, GDS        +0.134    0.000     +0.050     0         0      883,390
 compact-3     b9fdaff  Global route    +0.652    0.000     -0.428     0         -      not taken
 ============  =======  ==============  ========  ========  =========  ========  =====  ===========
 
@@ -230,10 +230,11 @@ rows equal release-1.3's, since the base is the same layout. It is written by ``
   the diodes became 0.45 ns (``compact_build.rst``).
 * compact-2: the derivative's first routed build, with the antenna
   allowance of 0.45 ns, in the working tree that commit b9fdaff holds but
-  for the clock-tree move of compact-3. WNS, TNS and hold are detailed
-  routing's extraction, before the ECO stage. The clock trees came out late
-  (latest register 3.182 ns at slow), so the build is not taken
-  (``compact_build.rst``).
+  for the clock-tree move of compact-3. WNS, TNS and hold are the ECO
+  stage's own extraction after its third round, and DRC is the router's
+  count. The clock trees came out late (latest register 3.227 ns at slow),
+  the views stopped at the spare check, and sign-off was not run, so the
+  build is not taken (``compact_build.rst``).
 * compact-3: compact-2 with the tree buffers in the channel between the
   channel buffers moved out of it, at 4 threads in a scratch copy, through
   global routing. Its trees came out later still (3.494 ns at global

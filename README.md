@@ -158,10 +158,11 @@ open in this README, and no figure of it is a sign-off figure.
 | Utilization at start | 58% | 57.99% | Met |
 | Utilization after placement | At most 63.5% (derived bound) | 61.47% | Met |
 | Global routing | No overflow | 0 overflowing edges | Met |
+| Utilization after routing | Below about 68% to route | 64.60% (883,390 um2 of cells, 41,602 instances) | Met |
 | Detailed routing | No violation | 0 router and antenna violations | Met |
 | `clk` insertion at slow | At most 2.7 ns | 3.182 ns at the latest register after routing, before the ECO stage | Missed, cause open |
 | SRAM clock advance | 0.8 to 1.2 ns at slow | 1.206 to 1.327 ns after routing | Missed, follows the insertion |
-| Setup and hold, sign-off | Met at slow and fast | Not yet run | Open |
+| Setup and hold | Met at slow and fast in sign-off | +0.134 ns setup, +0.050 ns hold on the flow's own extraction after the ECO stage; sign-off not run | Open |
 
 ## Release 1.4
 
