@@ -8,16 +8,21 @@ SHELL       := /bin/bash
 
 THREADS ?= 8
 
-# The frozen sources, and the copies that a build synthesizes
-SOURCE_RTL := $(sort $(wildcard rtl/*.v))
-RTL        ?= $(SOURCE_RTL)
-
 # Build folder and floorplan settings. The notched macro builds under build
 # with flow/floorplan_settings.tcl, and the compact derivative under
 # build/compact with flow/compact_settings.tcl (make compact-TARGET).
 OUT      ?= build
 SETTINGS ?= flow/floorplan_settings.tcl
 export FLOORPLAN_SETTINGS := $(SETTINGS)
+
+# The RTL and the bench of the delivered macro are the frozen sources with
+# the patches of eco/ applied to copies in $(OUT)/sources.
+SOURCE_RTL      := $(sort $(wildcard rtl/*.v))
+SOURCES         := $(OUT)/sources
+SOURCES_DESIGN  := $(SOURCES)/design.json
+SOURCE_PATCH    ?= eco/dropped_rtl.patch
+SOURCE_TB_PATCH ?= eco/dropped_tb.patch eco/status_order_tb.patch
+RTL             ?= $(patsubst rtl/%,$(SOURCES)/rtl/%,$(SOURCE_RTL))
 
 BUILD         := $(OUT)/flow
 RESULTS       := $(BUILD)/results
@@ -72,8 +77,40 @@ $(HASHES)/%.sha: FORCE
 	$(shell mkdir -p $(@D))$(file >$(@:.sha=.command),$(call stage_command,$*))
 	@scripts/input_hash.sh $@ $(@:.sha=.command) $(filter-out FORCE,$^)
 
-.PHONY: all synth floorplan place ci-flow check-flow check-floorplan clean FORCE
+.PHONY: all sources synth floorplan place ci-flow check-flow check-floorplan clean FORCE
 all: place
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# Patched copies of the RTL and the bench, and the design file that names
+# them for sign-off
+define patch_sources
+	rm -rf $(1)/rtl $(1)/tb
+	mkdir -p $(1)/tb
+	cp -r rtl $(1)/rtl
+	cp tb/hccc_decoder_tb.sv $(1)/tb/
+	$(foreach patch,$(2) $(3),patch -s -p1 -d $(1) < $(patch);)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    design["files"] = ["$(1)/" + name for name in design["files"]]; \
+	    design["bench"]["files"] = ["$(1)/" + name for name in design["bench"]["files"]]; \
+	    json.dump(design, open("$(1)/design.json", "w"), indent=2)'
+endef
+
+sources: $(SOURCES_DESIGN)
+
+$(HASHES)/sources.sha: $(SOURCE_RTL) tb/hccc_decoder_tb.sv design.json $(SOURCE_PATCH) $(SOURCE_TB_PATCH)
+
+define sources_recipe
+	$(call patch_sources,$(SOURCES),$(SOURCE_PATCH),$(SOURCE_TB_PATCH))
+endef
+sources_uses := patch_sources
+
+$(SOURCES_DESIGN): $(HASHES)/sources.sha
+	$(sources_recipe)
+
+$(filter $(SOURCES)/%,$(RTL)): $(SOURCES_DESIGN) ;
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -439,28 +476,7 @@ signoff-base: $(FINAL_GDS) views
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
-# Everything: the compact derivative is built and signed off at its own
-# thread count while the base, release 1.3, is built, and then the base's
-# sign-off runs beside the metal-only ECO of release 1.4 and the ECO's
-# sign-off, each in folders of its own. SIGNOFF_ARGS reaches all three
-# sign-off runs, so its -j shares the machine between them.
-.PHONY: signoff-notched
-signoff:
-	@mkdir -p build
-	@status=0; \
-	$(MAKE) --no-print-directory compact-signoff > build/signoff-compact-make.log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory signoff-notched || status=1; \
-	wait $$compact || status=1; \
-	tail -n 3 build/signoff-compact-make.log; \
-	exit $$status
-
-signoff-notched: $(FINAL_GDS) views
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco-signoff > build/signoff-eco-make.log 2>&1 || status=1; \
-	wait $$base || status=1; \
-	tail -n 3 build/signoff-base.log build/signoff-eco-make.log; \
-	exit $$status
+signoff: signoff-base
 
 # The 120 MHz grade is judged on the same layout under its own name and in a
 # folder of its own, so that the 125 MHz report stays. The bench takes the
@@ -497,7 +513,7 @@ check-utilization:
 	START_ODB=$(FLOORPLAN_ODB) LAYOUT_ODB=$(LATEST_ODB) $(OPENROAD) scripts/check_utilization.tcl 2>&1 \
 	    | grep -E '^(PASS|FAIL|INFO|Error)' | tee $(CHECKS)/$@.log
 
-XPROP_PATCH ?=
+XPROP_PATCH ?= $(SOURCE_PATCH)
 
 check-xprop:
 	@mkdir -p $(CHECKS)
@@ -619,18 +635,9 @@ eco-sources: $(METAL_DESIGN)
 $(METAL_STAMPS)/sources.sha: $(SOURCE_RTL) tb/hccc_decoder_tb.sv design.json $(METAL_PATCH) $(METAL_TB_PATCH)
 
 define metal_sources_recipe
-	rm -rf $(METAL_DIR)/rtl $(METAL_DIR)/tb
-	mkdir -p $(METAL_DIR)/tb
-	cp -r rtl $(METAL_DIR)/rtl
-	cp tb/hccc_decoder_tb.sv $(METAL_DIR)/tb/
-	$(foreach patch,$(METAL_PATCH),patch -s -p1 -d $(METAL_DIR) < $(patch);)
-	$(if $(METAL_TB_PATCH),patch -s -p1 -d $(METAL_DIR) < $(METAL_TB_PATCH))
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	    design["files"] = ["$(METAL_DIR)/" + name for name in design["files"]]; \
-	    design["bench"]["files"] = ["$(METAL_DIR)/" + name for name in design["bench"]["files"]]; \
-	    json.dump(design, open("$@", "w"), indent=2)'
+	$(call patch_sources,$(METAL_DIR),$(METAL_PATCH),$(METAL_TB_PATCH))
 endef
-metal_sources_uses :=
+metal_sources_uses := patch_sources
 
 $(METAL_DESIGN): $(METAL_STAMPS)/sources.sha
 	$(metal_sources_recipe)
@@ -837,29 +844,23 @@ $(METAL_PNG): $(METAL_GDS) $(FINAL_DEF) scripts/eco_image.py scripts/layout_pict
 # Compact derivative
 # ------------------------------------------------------------------------------
 
-# Release 1.4's function, the RTL and bench with the ECO's patches applied
-# to copies, hardened again from the RTL as a plain rectangle with settings
-# and a build folder of its own. Every target above runs on it as
-# make compact-TARGET, the whole build and sign-off as make compact-signoff.
+# The notched macro's function, hardened again from the same sources as a
+# plain rectangle with settings and a build folder of its own. Every target
+# above runs on it as make compact-TARGET, the whole build and sign-off as
+# make compact-signoff.
 COMPACT_DIR     := build/compact
-COMPACT_SOURCES := $(COMPACT_DIR)/sources
 COMPACT_OUT     ?= $(COMPACT_DIR)/signoff
 # The derivative's thread count is pinned apart from the notched macro's, so
 # that both builds run side by side within the machine's 15 cores.
 COMPACT_THREADS ?= 6
 COMPACT_VARS    := OUT=$(COMPACT_DIR) SETTINGS=flow/compact_settings.tcl THREADS=$(COMPACT_THREADS) \
-                   RTL="$(patsubst rtl/%,$(COMPACT_SOURCES)/rtl/%,$(SOURCE_RTL))" \
-                   SIGNOFF_DIR=$(COMPACT_OUT) XPROP_PATCH=eco/dropped_rtl.patch \
-                   TRIAL_PATCH="eco/dropped_rtl.patch eco/compact_trial.patch"
+                   SIGNOFF_DIR=$(COMPACT_OUT) TRIAL_PATCH="$(SOURCE_PATCH) eco/compact_trial.patch"
 
-.PHONY: compact-sources compact-signoff compact-signoff-run
-compact-sources:
-	$(MAKE) --no-print-directory eco-sources METAL_DIR=$(COMPACT_SOURCES) \
-	    METAL_PATCH=eco/dropped_rtl.patch METAL_TB_PATCH=eco/dropped_tb.patch
+.PHONY: compact-signoff compact-signoff-run
 
 # The derivative's sign-off and the own checks on its database and views,
 # whatever the command gives
-compact-signoff: compact-sources
+compact-signoff:
 	$(MAKE) --no-print-directory compact-signoff-run $(COMPACT_VARS)
 
 compact-signoff-run: $(FINAL_GDS) views
@@ -869,5 +870,5 @@ compact-signoff-run: $(FINAL_GDS) views
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
-compact-%: compact-sources
+compact-%:
 	$(MAKE) --no-print-directory $* $(COMPACT_VARS)

@@ -80,7 +80,12 @@
       "+test=sizes",
       "+test=midframe",
       "+test=resets +seed=7 +verilator+rand+reset+2",
-      "+test=noisy"
+      "+test=noisy",
+      "+test=status",
+      "+test=order",
+      "+test=passthrough +seed=1",
+      "+test=passthrough +seed=5",
+      "+test=passthrough +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

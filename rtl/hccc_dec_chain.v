@@ -46,7 +46,6 @@ module hccc_dec_chain (
     reg [1:0] west_skid_tag;
 
     reg       east_skid_valid;
-    reg       east_skid_own;
     reg [7:0] east_skid_data;
     reg       east_skid_first;
     reg       east_skid_last;
@@ -62,13 +61,16 @@ module hccc_dec_chain (
     wire pass;
     wire west_refill;
     wire west_skid_next;
+    wire east_load;
 
-    // Handshakes, passing bytes first. A byte enters the east stage only
+    // Handshakes, passing bytes first. A passing byte enters the east stage
     // while its skid register is empty, so out_ready never reaches the west
-    // stage or the hard-output FIFO in the same cycle.
+    // stage in the same cycle. An own byte enters only a free east register
+    // and never the skid register, so that it can't hold up a passing byte
+    // accepted while the east port is stalled.
     assign in_transfer    = in_valid & in_ready;
     assign pass           = west_valid & ~east_skid_valid;
-    assign own_take       = own_valid & ~west_valid & ~east_skid_valid;
+    assign own_take       = own_valid & ~west_valid & ~east_skid_valid & east_load;
     assign west_refill    = ~west_valid | pass;
     assign west_skid_next = west_skid_valid ? ~west_refill : (in_transfer & ~west_refill);
 
@@ -124,7 +126,6 @@ module hccc_dec_chain (
     // East stage
     // =========================================================================
 
-    wire       east_load;
     wire       enter;
     wire       east_skid_next;
     wire [7:0] enter_data;
@@ -166,7 +167,7 @@ module hccc_dec_chain (
                 out_first <= east_skid_first;
                 out_last  <= east_skid_last;
                 out_tag   <= east_skid_tag;
-                out_own   <= east_skid_own;
+                out_own   <= 1'b0;
             end else begin
                 out_data  <= enter_data;
                 out_first <= enter_first;
@@ -185,15 +186,8 @@ module hccc_dec_chain (
             east_skid_valid <= east_skid_next;
     end
 
-    // The skid data load with every byte that enters, to keep out_ready off
-    // their enables. They are read only while east_skid_valid is 1.
-    always @(posedge clk) begin
-        if (reset)
-            east_skid_own <= 1'b0;
-        else if (enter)
-            east_skid_own <= ~west_valid;
-    end
-
+    // The skid data load with every byte that enters. They are read only
+    // while east_skid_valid is 1.
     always @(posedge clk) begin
         if (enter) begin
             east_skid_data  <= enter_data;

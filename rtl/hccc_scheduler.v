@@ -78,10 +78,11 @@ module hccc_scheduler (
     reg [1:0]  settle;
     reg        running;
     reg        pending;
-    reg [1:0]  in_flight;
 
     wire       full_0;
     wire       full_1;
+    wire       decoding_0;
+    wire       decoding_1;
     wire       pick;
     wire       frame_start;
     wire       phase_end;
@@ -220,9 +221,7 @@ module hccc_scheduler (
         end
     end
 
-    // Status counts a frame from its decoding start until its last byte has
-    // left the east edge, which can be after its last phase when the decoded
-    // chain stalls
+    // Status
     always @(posedge clk) begin
         if (reset)
             frame_done <= 1'b0;
@@ -230,16 +229,9 @@ module hccc_scheduler (
             frame_done <= last_sent;
     end
 
-    always @(posedge clk) begin
-        if (reset)
-            in_flight <= 2'd0;
-        else if (frame_start & ~frame_done)
-            in_flight <= in_flight + 2'd1;
-        else if (frame_done & ~frame_start)
-            in_flight <= in_flight - 2'd1;
-    end
-
-    assign decoding     = (in_flight != 2'd0);
-    assign full_buffers = {1'b0, full_0} + {1'b0, full_1} + in_flight;
+    assign decoding_0   = (state[0] == DECODING);
+    assign decoding_1   = (state[1] == DECODING);
+    assign decoding     = decoding_0 | decoding_1;
+    assign full_buffers = {1'b0, full_0 | decoding_0} + {1'b0, full_1 | decoding_1};
 
 endmodule

@@ -220,8 +220,6 @@ module hccc_decoder_tb;
     bit          llr_ready_prev2     = 0;
     bit          dec_ready_prev      = 0;
     bit          dec_ready_prev2     = 0;
-    bit          dec_stall_prev      = 0;
-    bit          dec_stall_prev2     = 0;
     bit          strict_llr          = 1;
     bit          strict_dec          = 1;
     bit          measure             = 0;
@@ -486,7 +484,6 @@ module hccc_decoder_tb;
         bit          core_flush_now;
         bit          must_pass;
         bit          matched;
-        bit          own_sent;
         logic [26:0] llr_word;
         logic [11:0] dec_word;
         llr_item_t   llr_head;
@@ -647,8 +644,7 @@ module hccc_decoder_tb;
             end
             must_pass = strict_dec && !core_unsettled && dec_pass_q.size() > 0 &&
                         dec_pass_q[0].t + 2 == cycle && dec_out_ready && dec_ready_prev;
-            matched  = 0;
-            own_sent = 0;
+            matched = 0;
             if (dec_out_valid && dec_out_ready) begin
                 if (dec_pass_q.size() > 0) begin
                     dec_head = dec_pass_q[0];
@@ -657,13 +653,18 @@ module hccc_decoder_tb;
                         void'(dec_pass_q.pop_front());
                         matched = 1;
                         dec_passed++;
+                        if (dec_head.meas) begin
+                            latency = int'(cycle - dec_head.t);
+                            latency_count++;
+                            if (latency < latency_min) latency_min = latency;
+                            if (latency > latency_max) latency_max = latency;
+                        end
                     end
                 end
                 if (!matched) begin
-                    if (own_q.size() > 0) begin
+                    if (own_q.size() > 0)
                         own_byte(dec_word);
-                        own_sent = 1;
-                    end else if (dec_pass_q.size() > 0)
+                    else if (dec_pass_q.size() > 0)
                         fail($sformatf("decoded byte at the east port: got %s, expected the passing %s (accepted at cycle %0d)",
                                        dec_text(dec_word), dec_text({dec_pass_q[0].tag, dec_pass_q[0].last, dec_pass_q[0].first, dec_pass_q[0].data}),
                                        dec_pass_q[0].t));
@@ -672,10 +673,7 @@ module hccc_decoder_tb;
                 end
                 dec_east_last = dec_word;
             end
-            // An own byte taken while the east port held a byte in the
-            // acceptance cycle is already ahead of the passing byte, so it
-            // leaves first and the passing byte follows it.
-            if (must_pass && !matched && !(own_sent && dec_stall_prev2))
+            if (must_pass && !matched)
                 fail($sformatf("passing byte accepted at cycle %0d did not leave the east port 2 cycles later with the east side ready",
                                dec_pass_q[0].t));
             if (strict_dec && core_settled >= 8 && dec_out_ready && dec_ready_prev && dec_ready_prev2 && !dec_in_ready)
@@ -690,8 +688,6 @@ module hccc_decoder_tb;
         llr_ready_prev     = llr_out_ready;
         dec_ready_prev2    = dec_ready_prev;
         dec_ready_prev     = dec_out_ready;
-        dec_stall_prev2    = dec_stall_prev;
-        dec_stall_prev     = dec_out_valid && !dec_out_ready;
 
         // east ready
         llr_out_ready <= next_ready(llr_ready_mode, llr_burst);
