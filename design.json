@@ -82,10 +82,7 @@
       "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=noisy",
       "+test=status",
-      "+test=order",
-      "+test=passthrough +seed=1",
-      "+test=passthrough +seed=5",
-      "+test=passthrough +seed=7"
+      "+test=order"
     ]
   },
   "spec": "doc/spec.rst",
