@@ -5,8 +5,10 @@
 
 # Scan shift bypasses both reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift selects the scan input of every flip-flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en takes no case analysis. It switches between shift and capture at
+# the test period, so its paths to every scan multiplexer and clock-gate test
+# enable are timed here at 50 ns, and the capture paths with them.
 
 set core_period   50.0
 set axi_period    50.0

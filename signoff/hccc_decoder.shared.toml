@@ -60,9 +60,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n"]
+from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets during shift; in this mode the command finds no crossing from s_axi_aresetn"
+reason = "test_mode bypasses both reset synchronizers, and the tester holds both resets steady through shift and capture, so each synchronizer's first stage samples a constant and no register reset changes while its clock runs"
 
 [[crossing]]
 scheme = "reset"
