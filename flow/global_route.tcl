@@ -69,27 +69,34 @@ puts [corner_slacks]
 # is followed by an incremental route. Repair sizes the nets that it creates
 # on placement estimates, which the new routes then undo in part: in the
 # trial of this stage one round went from -1.84 to -0.64 ns and a second to
-# +0.21 ns. Setup repair aims past the gate below, so that the routed
+# +0.21 ns. Setup repair aims past the ECO's margin, so that the routed
 # database starts inside the ECO's reach. Hold is left to the clock-tree
 # stage and the ECO.
 # Slew and capacitance keep a margin, because sign-off's extraction read
 # routed loads up to half again above the estimates (448 fF on a 300 fF
 # limit).
 
-# Detailed routing is worth starting only without overflow and with setup
-# inside the ECO's reach, since it cannot recover either. The gate is the
-# ECO's setup margin of 0.1 ns plus the drift that remains from this stage
-# to the routed database: release 1.0's global routes read 0.07 ns better
-# with the fitted wire values than its routed extraction did.
+# Repair aims at the ECO's setup margin of 0.1 ns plus the drift that
+# remains from this stage to the routed database: release 1.0's global
+# routes read 0.07 ns better with the fitted wire values than its routed
+# extraction did.
 set eco_setup_margin 0.1
 set routing_drift    0.07
 set setup_threshold  [expr {$eco_setup_margin + $routing_drift}]
 set repair_rounds    3
 
+# Detailed routing is worth starting only without overflow and with setup
+# inside the ECO stage's reach, since it cannot recover either. The ECO's
+# rounds on the routed extraction reach further than repair here: in the
+# trial of release 1.5 the rounds here stopped at -0.360 ns, detailed
+# routing read -0.888 ns, and the ECO's second round gave +0.288 ns. The
+# gate lies at -0.5 ns, about half of that recovery.
+set routing_gate -0.5
+
 # Antenna diodes load the nets that they guard, and in the trial they took
 # the worst slack from +0.206 to +0.034 ns after repair. Repair after
 # antenna repair stops with EST-0104 (inconsistent parasitics state), so the
-# rounds aim past the gate by the settings' allowance for the diodes, and
+# rounds aim past the ECO's margin by the settings' allowance for the diodes, and
 # antenna repair follows them once.
 
 for {set round 1} {$round <= $repair_rounds} {incr round} {
@@ -125,7 +132,7 @@ set setup    [sta::worst_slack -scene slow -max]
 write_report $overflow
 
 # Gate
-if {$overflow > 0 || $setup < $setup_threshold} {
+if {$overflow > 0 || $setup < $routing_gate} {
     write_db $::env(STAGE_DIR)/5_1_grt_failed.odb
     error "global routing leaves $overflow overflowing edges and [format %.3f $setup] ns of setup slack"
 }
