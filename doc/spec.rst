@@ -362,8 +362,15 @@ fills only after the east side has stalled.
 transfers into 60-bit words for ``hccc_channel_store``, which owns the two
 single-port SRAMs and serves SISO A's (u, pA) stream and the inner SISO's y
 stream from the buffer being decoded. ``hccc_dec_chain`` has the same two
-stages. It merges the bytes of ``hccc_hard_out`` into its east stage and
-gives passing bytes priority.
+stages, and a passing byte enters its east stage by the same rule. The chain
+merges the own bytes of ``hccc_hard_out`` into its east stage and gives
+passing bytes priority. An own byte is taken from the hard-output FIFO only
+while the west register and the east skid register are empty and the east
+register is free, that is empty or with its byte leaving in that cycle. It
+therefore does not enter the skid register, where it could hold up a passing
+byte accepted while the east port is stalled. Because the take depends on
+``dec_out_ready`` in the same cycle, that ready input also drives the read
+side of the FIFO.
 
 4.5 Scheduler
 -------------
@@ -374,8 +381,15 @@ and the order in which full buffers are decoded. For a full buffer it runs
 the phases of section 3.1. A phase starts once the previous one has ended,
 which means that every SISO of that phase has dropped ``busy`` and the
 extrinsic access unit is idle, so the next phase never reads an entry that
-is still on its way to a bank. The buffer is released when the last phase 1
-has read it.
+is still on its way to a bank. The buffer is released when its last phase 1
+has ended.
+
+STATUS.DECODING is 1 while either buffer is in its decoding state, from the
+decoding start until the buffer is released. STATUS.FULL_BUFFERS counts the
+buffers that are full or decoding, so FRAME_OPEN + FULL_BUFFERS never
+exceeds 2. Neither waits for the decoded bytes to leave the east edge.
+``hccc_axi_regs`` registers both, and counts FRAMES when the last byte of an
+own frame has left.
 
 4.6 Registers
 -------------
@@ -502,12 +516,12 @@ Each reset must last at least 8 core cycles (4 AXI cycles). That covers the
 domain's view of the core reset.
 
 A core reset alone empties both chains, the loader, the scheduler, the SISOs,
-the extrinsic access unit, the output FIFO and the counters, holds
+the extrinsic access unit, the output FIFO, the counters and ERRORS, holds
 ``llr_in_ready``, ``dec_in_ready``, ``llr_out_valid`` and ``dec_out_valid``
-low, and keeps the configuration. An AXI reset alone returns the registers to
-their reset values and holds the AXI ready and valid outputs low, while a
-frame already open in the core finishes with the configuration that it took.
-Both together do both.
+low, and keeps the configuration. An AXI reset alone returns the registers of
+the AXI domain to their reset values, leaves the counters and ERRORS, and
+holds the AXI ready and valid outputs low, while a frame already open in the
+core finishes with the configuration that it took. Both together do both.
 
 6.3 Modes
 ---------
@@ -516,13 +530,17 @@ Both together do both.
 Mode     test_mode    scan_en    Use
 =======  ===========  =========  ===============================================
 func     0            0          Decoding
-shift    1            1          Scan shift at 50 ns on both clocks
+shift    1            switches   Scan shift (1) and capture (0) at 50 ns on
+                                 both clocks
 =======  ===========  =========  ===============================================
 
 Every flip-flop is in one of 8 scan chains. Chains 0 to 6 hold the core
 domain and chain 7 the AXI domain, so no chain crosses clocks. Clock gates are
 ``sg13g2_slgcp_1`` behind ``hccc_clock_gate``, with the test enable on
-``scan_en``.
+``scan_en``. The tester switches ``scan_en`` between shift and capture at the
+test period, so the shift mode's constraints leave it free. Its paths to every
+scan multiplexer and clock-gate test enable are then timed at 50 ns, with
+20 ns outside the macro, for setup and hold, and the capture paths with them.
 
 6.4 Speed grades
 ----------------
@@ -811,11 +829,15 @@ insertion work round them. The spare gates, their tie cells and the tie
 nets are ``dont_touch``, so that repair neither uses nor sizes them. The
 spare flip-flops are not, because the tree builder stops on a
 ``dont_touch`` sink (ODB-0370) and their chain inputs take hold buffers
-like any other. The ECO stage never sizes a spare. The flow's tie passes
+like any other. Repair may still size a spare flip-flop, and every stage
+gives each spare its planned cell back after its repair. The ECO stage never
+sizes a spare, and buffers the output of a spare flip-flop whose scan link
+is over its capacitance limit once the spares have their cells back. The
+flow's tie passes
 (``share_ties`` at placement and ``regroup_ties`` at the clock-tree stage)
 skip the spares' ties, since they rewire every tie load.
 
-The spare map (``views/release_1_3/hccc_decoder_spares.csv``) gives each spare's name,
+The spare map (``views/hccc_decoder_spares.csv``) gives each spare's name,
 cell, place, clock domain, tie cells and state. It is written from the
 final database by ``scripts/spare_map.tcl``.
 
@@ -906,7 +928,9 @@ document, section 3), by a metal-only change on release 1.3's final
 database. The RTL patch is ``eco/dropped_rtl.patch``, and the change
 netlist ``eco/dropped_change.v``. The plan below was made from release
 1.3's final database and the cone step, before the change was wired, and
-the trial's record gives how it was reached.
+the trial's record gives how it was reached. Release 1.5 is a new layout
+of the patched RTL, so it holds the change as synthesized logic, and the
+change netlist serves only the rebuild of release 1.4.
 
 The patched synthesis changes the next state of the following registers.
 
@@ -1000,13 +1024,13 @@ fresh clone.
 =====================
 
 The compact derivative serves a receiver that keeps its frame buffers
-outside the macro row and has no use for the notch. It has release 1.4's
-function, ports, registers and timing, and keeps the cell name
-``hccc_decoder``. Its sources are the RTL and the testbench with the
-patches of ``eco/`` for STATUS.DROPPED and ID.VERSION applied to copies,
-and it is hardened again from that RTL as a plain rectangle, with a
-floorplan, pins, grid, clock trees, scan chains and spares of its own. The
-notched macro is not changed. The derivative is built by the same scripts
+outside the macro row and has no use for the notch. It has the notched
+macro's function, ports, registers and timing, and keeps the cell name
+``hccc_decoder``. Its sources are those of the notched macro, the RTL and
+the testbench with the patches of ``eco/`` applied to copies, and it is
+hardened again from that RTL as a plain rectangle, with a floorplan, pins,
+grid, clock trees, scan chains and spares of its own. The derivative is
+built by the same scripts
 with ``flow/compact_settings.tcl`` in ``build/compact`` (``make
 compact-TARGET``), at 6 threads, so that both builds run side by side.
 
@@ -1127,12 +1151,15 @@ stay below about 68% to route, and the floorplan check holds the placed
 derivative to 63.5%, twice that growth below the limit. The routed block
 is estimated at 63.6%.
 
-Global routing's repair rounds aim past the gate for detailed routing by
-an allowance for the antenna diodes that follow them. The derivative's
-first build inserted 363 diodes, against 2 in release 1.3, since more of
-its routes stay on Metal2 and Metal3, and they took the worst slack from
-+0.450 to +0.045 ns, below the gate. Its allowance is therefore 0.45 ns in
-place of 0.2 ns (settings).
+Global routing's repair rounds aim past the ECO's setup margin and the
+drift to routing (0.17 ns) by an allowance for the antenna diodes that
+follow them. The derivative's first build inserted 363 diodes, against 2 in
+release 1.3, since more of its routes stay on Metal2 and Metal3, and they
+took the worst slack from +0.450 to +0.045 ns, below the 0.17 ns at which
+detailed routing then started. Its allowance is therefore 0.45 ns in place
+of 0.2 ns (settings). Detailed routing now starts from -0.5 ns, since the
+ECO stage's rounds on the routed extraction recover more than repair at
+global routing does.
 
 12.4 Pins
 ---------

@@ -366,12 +366,19 @@ set clock_slew_buffer sg13g2_buf_4
 # take 1.96 ns, and a delay cell used as a fanout buffer took 3.03 ns.
 # The margins cover only what this stage changes, since its extraction
 # equals sign-off's. Each later round repairs on the round before's routing.
+# Design repair may size a spare flip-flop on a long scan link, and
+# restore_spares takes the size back. The spares get their planned cells
+# back before the electrical repair, and again after the timing repair, each
+# time followed by it, so that such a link gets a buffer instead. A trial
+# of release 1.5 that ran the repair without them ended with 356.7 fF on
+# spare_flop_10_1/Q at slow in sign-off, over the cell's 300 fF limit.
 set hold_margin 0.05
 set spare_hold 0.05
 set setup_margin 0.1
 set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $weak_buffers
 repair_design -slew_margin 20 -cap_margin 20
+restore_spares
 repair_electrical
 repair_clock_slew
 remove_surplus_delay_cells
@@ -380,6 +387,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin $hold_margin
 restore_spares
+repair_electrical
 
 # Hold endpoints that the repair leaves get a delay cell ahead of the pin,
 # where setup has room for it. Path ends die with the next timing update, so
