@@ -5,7 +5,7 @@
 
 include = ["signoff/hccc_decoder.limits.toml", "signoff/hccc_decoder.shared.toml"]
 name    = "hccc_decoder$variant"
-design  = "design.json"
+design  = "build/sources/design.json"
 
 [files]
 synth = "build/synth/hccc_decoder.synth.v"
@@ -23,13 +23,13 @@ committed = "views/hccc_decoder.lef"
 built     = "build/views/hccc_decoder.lef"
 
 [[rebuilt]]
-committed = "views/release_1_3/hccc_decoder_*.lib"
+committed = "views/hccc_decoder_*.lib"
 built     = "build/views/hccc_decoder_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_3/hccc_decoder*.sdc"
+committed = "views/hccc_decoder*.sdc"
 built     = "build/views/hccc_decoder*.sdc"
 
 [[rebuilt]]
-committed = "views/release_1_3/hccc_decoder_spares.csv"
+committed = "views/hccc_decoder_spares.csv"
 built     = "build/views/hccc_decoder_spares.csv"

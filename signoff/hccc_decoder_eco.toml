@@ -41,13 +41,13 @@ committed = "views/hccc_decoder.lef"
 built     = "build/eco_metal/views/hccc_decoder.lef"
 
 [[rebuilt]]
-committed = "views/hccc_decoder_*.lib"
+committed = "views/release_1_4/hccc_decoder_*.lib"
 built     = "build/eco_metal/views/hccc_decoder_*.lib"
 
 [[rebuilt]]
-committed = "views/hccc_decoder*.sdc"
+committed = "views/release_1_4/hccc_decoder*.sdc"
 built     = "build/eco_metal/views/hccc_decoder*.sdc"
 
 [[rebuilt]]
-committed = "views/hccc_decoder_spares.csv"
+committed = "views/release_1_4/hccc_decoder_spares.csv"
 built     = "build/eco_metal/views/hccc_decoder_spares.csv"
