@@ -70,11 +70,16 @@ scan_out               out    8      South   Scan chain outputs
 =====================  =====  =====  ======  ===========================================
 
 Every data, valid and ready output of both chains comes from a register, and
-every data and valid input of both chains goes straight to a register. Every
-data output of the chains and of the AXI4-Lite B and R channels holds its last
-value while its valid is 0, and is 0 after reset until the first transfer. The
-ready inputs drive the east register's load enable directly. In the RTL
-``scan_out`` is 0; the chains are stitched in the layout.
+every data and valid input of both chains goes straight to a register. The
+data outputs of the chains and of the AXI4-Lite B and R channels
+(``llr_out_data``, ``llr_out_first``, ``llr_out_tag``, ``dec_out_data``,
+``dec_out_first``, ``dec_out_last``, ``dec_out_tag``, ``s_axi_bresp``,
+``s_axi_rdata`` and ``s_axi_rresp``) hold their last value while their valid
+is 0, and are 0 after reset until the first transfer. The ready inputs drive
+the load enable of the east register while it holds a transfer. An empty east
+register loads whatever ready is. ``dec_out_ready`` also decides in the same
+cycle whether an own decoded byte is taken (section 1.3). In the RTL
+``scan_out`` is 0, and the chains are stitched in the layout.
 
 1.2 Chain transfers
 -------------------
@@ -107,13 +112,16 @@ arrives from the west, leave the east edge in the same order and unchanged,
 never earlier than 2 cycles after they are accepted at the west edge. A
 transfer leaves exactly 2 cycles after its acceptance when the east side was
 ready in both of the cycles that follow it and every transfer accepted
-before it had already left. The figure is the same in every instance. The
-decoded chain gives a passing byte priority over a byte of its own in the
-same cycle, with one exception: when the east port held an own byte
-(``dec_out_valid`` 1 and ``dec_out_ready`` 0) in the cycle in which a
-passing byte was accepted, that own byte leaves first, and the passing
-byte follows it. Own bytes of one frame leave in order, and they may be
-interleaved with passing bytes.
+before it had left by the first edge after its acceptance. The figure is the
+same in every instance. The decoded chain gives a passing byte priority over
+a byte of its own in the same cycle, with one exception: when the east port
+held an own byte (``dec_out_valid`` 1 and ``dec_out_ready`` 0) in the cycle
+in which a passing byte was accepted, that own byte leaves first, and the
+passing byte follows it. An own byte is taken only into a free east
+register, one that is empty or whose byte leaves in that cycle. It does not
+wait in the skid register behind the east register, and therefore cannot
+hold up a passing byte accepted while the east port is stalled. Own bytes of
+one frame leave in order, and they may be interleaved with passing bytes.
 
 2 Frames
 ========
@@ -121,24 +129,34 @@ interleaved with passing bytes.
 2.1 Ownership of a transfer
 ---------------------------
 
-The tag filter judges the transfer in the west register. It is own when a
+The tag filter judges the transfer in the west register in every cycle until
+it leaves, by the ENABLE and TAG committed in that cycle. It is own when a
 frame is open and its tag is the open frame's tag, or when ENABLE is 1 and
-its tag is the committed TAG. Every other transfer passes east.
+its tag is the committed TAG. Every other transfer passes east. A first that
+waits for a buffer therefore passes east once ENABLE goes to 0, TAG changes
+or the AXI domain is reset. The outcome of an own transfer is given in the
+following table.
 
 ========================================  ================================================
 Own transfer                              Outcome
 ========================================  ================================================
 first, no frame open, a buffer free       The loader opens a frame
 first, no frame open, no buffer free      Waits in the west register, which holds the
-                                          chain, until a buffer is released
+                                          chain, until a buffer is released. A buffer
+                                          released at an edge, by the end of its decode
+                                          or by a drop that opens no frame, takes a
+                                          first from the second edge after it. A first
+                                          that reaches the west register right after
+                                          such a drop waits there one cycle, and the
+                                          transfer behind it passes in 3 cycles
 first, a frame open                       The open frame is dropped, ERRORS records it,
                                           and a new frame opens in its buffer when
                                           ENABLE is 1 and the tag is the committed TAG
 first, a frame open, ENABLE 0 or another  The open frame is dropped with ERRORS.RESTART,
-TAG committed                             no frame opens, and the rest of that frame
-                                          passes east
+TAG committed                             no frame opens, the first is consumed, and the
+                                          rest of its frame passes east without it
 not first, its frame open                 Written into the frame
-not first, no frame open                  Dropped, ERRORS.ORPHAN is set
+not first, its frame not open             Dropped, ERRORS.ORPHAN is set
 ========================================  ================================================
 
 A first that drops an open frame of the same tag sets ERRORS.RESTART. One that
@@ -221,14 +239,14 @@ PI1         26:16     F2                  64        Below K at APPLY
 PI2         10:0      F1                  31        Below 2K at APPLY
 PI2         26:16     F2                  64        Below 2K at APPLY
 STATUS      0         FRAME_OPEN          0         The loader has an open frame
-STATUS      1         DECODING            0         The decoder is running a frame
+STATUS      1         DECODING            0         A channel buffer is being decoded
 STATUS      3:2       FULL_BUFFERS        0         Closed frames waiting or being decoded
 STATUS      15:8      OPENED              0         Frames opened, modulo 256
 STATUS      23:16     DROPPED             0         Open frames dropped by an own first, modulo 256
-FRAMES      31:0      COUNT               0         Frames whose last byte has left the east
-                                                    edge, modulo 2^32
+FRAMES      31:0      COUNT               0         Own frames whose last byte has left the
+                                                    east edge, modulo 2^32
 ERRORS      0         RESTART             0         An own first dropped an open frame of its tag
-ERRORS      1         ORPHAN              0         An own transfer came with no frame open
+ERRORS      1         ORPHAN              0         An own transfer that belongs to no open frame
 ERRORS      2         RETAG               0         A first of the committed TAG dropped an open frame
                                                     of another tag
 ==========  ========  ==================  ========  =====================================================
@@ -239,8 +257,35 @@ that is only enabled decodes K = 1,024 frames at 8 iterations with pi1 =
 
 KBLOCKS outside 4 to 16 or ITERATIONS outside 1 to 16 makes the write
 SLVERR. F1 and F2 are 11-bit fields, and the check against N waits for
-APPLY. A write of ERRORS clears each bit written 1
-once. An event in the same core cycle as the clear wins, and the bit stays 1.
+APPLY.
+
+A write of ERRORS clears each bit written 1 once. An event in the same core
+cycle as the clear wins, and the bit stays 1. A core reset clears ERRORS, and
+an AXI reset leaves it unchanged.
+
+A read returns STATUS and FRAMES as they stood before the edge at which the
+read is taken. FRAME_OPEN, DECODING and FULL_BUFFERS are registered copies of
+the state of the loader and of the two channel buffers. DECODING is 1 while a
+channel buffer is being decoded, from the start of its decoding until its
+last phase 1 has ended and the buffer is released. FULL_BUFFERS counts the
+buffers that hold a closed frame, waiting or being decoded, so FRAME_OPEN +
+FULL_BUFFERS never exceeds 2. FRAME_OPEN falls at the edge after the one that
+judges the K-th transfer of a frame, and FULL_BUFFERS counts the frame from
+two edges later. A read taken at the second or third edge after the judgement
+therefore counts the frame in neither field, and STATUS bits 3:0 read 0 there
+when the other buffer is free. With the decoder idle, DECODING rises one edge
+after FULL_BUFFERS has counted the frame. Both fields drop the frame at the
+edge after its buffer is released.
+
+FRAMES counts an own frame once its last byte has left the east edge. Passing
+frames are not counted. The departure is registered before it is counted, so
+the count changes at the end of the cycle after the one in which the last
+byte leaves. A read taken at the end of that cycle, or at the end of the next
+cycle, returns the count without the frame, and the next read includes it.
+The buffer of a frame is released without waiting for its last byte to leave
+the east edge. FRAMES can therefore count a frame that DECODING and
+FULL_BUFFERS still count, and a stalled east port can hold the last byte of a
+frame after both fields have dropped it.
 
 STATUS.DROPPED counts one for each open frame that an own first drops, in
 every row of the ownership table (section 2.1) that sets ERRORS.RESTART or
@@ -253,13 +298,11 @@ after OPENED counts a frame that the same first opens. The count wraps from
 255 to 0 with no other effect. Only the core reset clears it. The AXI reset
 and writes of ERRORS leave it unchanged.
 
-A read returns STATUS as it stood before the edge at which the read is
-taken. A read taken at the end of the cycle in which the first is judged, or
-at the end of the next cycle, therefore returns the count without the drop,
-and the next read includes it. A drop in the cycle of an ERRORS clear is
-counted. A core reset that takes effect in the cycle of a drop, or in the
-next cycle while the drop waits to be counted, wins over it. DROPPED reads 0
-once the reset has ended.
+A read taken at the end of the cycle in which the first is judged, or at the
+end of the next cycle, returns the count without the drop, and the next read
+includes it. A drop in the cycle of an ERRORS clear is counted. A core reset
+that takes effect in the cycle of a drop, or in the next cycle while the drop
+waits to be counted, wins over it. DROPPED reads 0 once the reset has ended.
 
 3.4 Apply
 ---------
