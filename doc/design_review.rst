@@ -34,7 +34,10 @@ H5 from the review of release 1.3 itself. K1 to K4 came from the review
 of release 1.4, and D1 to D5 from a review of the plan for the compact
 derivative against the requirements, the specification's floorplan, spare
 and ECO sections, the run records, the flow and check scripts, the sign-off
-configurations and the kit's SRAM and cell views. Every finding below held for the
+configurations and the kit's SRAM and cell views. F1 to F4 came from cases
+run at the ports of release 1.4's sources, from the restored pass-through
+check of the bench and from a reading of the sign-off constraints, and
+release 1.5 carries their fixes. Every finding below held for the
 plan, and the specification carries its fix unless the fix is given as
 open. The bench runs are named as in the
 testbench's run list.
@@ -764,6 +767,50 @@ testbench's run list.
        after probes a and b, and probe c, the notched macro's arrangement
        without the notch, was taken.
      - ``runs/compact_probes.rst`` and the derivative's routing
+
+   * - F1
+     - STATUS.DECODING and FULL_BUFFERS count a frame from its decoding
+       start until its last byte has left the east edge. With the east
+       ready, both read 0 while the inner SISO still runs the frame's
+       last phase 1, and with the east stalled FULL_BUFFERS reads 3 with
+       two buffers.
+     - Medium
+     - Both fields count the channel buffers in their full and decoding
+       states, so they follow the decoder and the buffers
+       (specification, section 4.5).
+     - Bench run ``status``
+
+   * - F2
+     - An own byte enters the east skid register while the east port holds
+       a byte, and a passing byte accepted then leaves after it, 3 cycles
+       after its acceptance with the east side ready in both following
+       cycles.
+     - High
+     - An own byte enters only a free east register and never the skid
+       register (specification, section 4.4). ``dec_out_ready`` then
+       reaches the hard-output FIFO in the same cycle, with +0.873 ns of
+       setup slack at slow under its 3.3 ns outside budget in release 1.5.
+     - Bench runs ``order`` and ``passthrough``, whose 2-cycle check of a
+       passing byte has no exception
+
+   * - F3
+     - Shift's constraints hold ``scan_en`` at 1, so no path from it to
+       the 8,027 scan multiplexers and clock-gate test enables is timed in
+       any sign-off mode, and its port budget constrains nothing.
+     - High
+     - Shift's constraints leave ``scan_en`` free, so its paths are timed
+       at 50 ns with 20 ns outside the macro, for setup and hold at slow
+       and fast, together with the capture paths.
+     - Sign-off's shift mode
+
+   * - F4
+     - The bench excused a passing byte that followed an own byte leaving
+       in its place, and the pass-through figure timed LLR transfers only.
+     - Medium
+     - The excuse is gone, and every passing decoded byte of the measured
+       phases is timed into ``FIGURE passthrough_cycles``.
+     - Bench run ``passthrough``, and seeds 1, 5 and 7 of it, which failed
+       on release 1.4's sources and are run outside the sign-off's twelve
 
 2 Not adopted
 =============
