@@ -1,19 +1,19 @@
 name,figure,value
 hccc_decoder,bench_frame_cycles,24549
 hccc_decoder,bench_passthrough_cycles,2
-hccc_decoder,cell_area_um2,851353
+hccc_decoder,cell_area_um2,855517
 hccc_decoder,core_area_um2,3.43576e+06
 hccc_decoder,die_area_um2,3.51696e+06
-hccc_decoder,excepted_endpoints,1888
-hccc_decoder,exceptions,8
-hccc_decoder,hold_slack_ns,0.051171
+hccc_decoder,excepted_endpoints,1900
+hccc_decoder,exceptions,7
+hccc_decoder,hold_slack_ns,0.050515
 hccc_decoder,max_delays_ns,74
 hccc_decoder,period_ns,8
-hccc_decoder,power_mw,55.2496
-hccc_decoder,setup_slack_ns,0.080841
-hccc_decoder,synth_cells,36685
-hccc_decoder,timed_endpoints,33165
-hccc_decoder,wire_length_um,4.75602e+06
+hccc_decoder,power_mw,55.0189
+hccc_decoder,setup_slack_ns,0.30545
+hccc_decoder,synth_cells,36743
+hccc_decoder,timed_endpoints,41312
+hccc_decoder,wire_length_um,4.70329e+06
 hccc_decoder_eco,bench_frame_cycles,24549
 hccc_decoder_eco,bench_passthrough_cycles,2
 hccc_decoder_eco,cell_area_um2,851353
