@@ -23,7 +23,11 @@ are given in the specification, section 9.
 
 The layout figures below come from run release-1.3, from which release 1.3
 is built. Its LEF equals release 1.0's, so the outline, notch, pins and
-supply straps are those of release 1.0 (runs closure and clean).
+supply straps are those of release 1.0 (runs closure and clean). Release
+1.5 is a new layout with the same LEF. Section 9.2 gives its figures where
+they differ from release 1.3's: clock insertion, abutment, port slack,
+power, IR drop and scan chains. A top that takes release 1.5 reads those
+in place of the release-1.3 figures of sections 3, 6 and 7.
 
 The west inputs of the first instance and the east outputs of the last are
 driven and loaded by the top. An unused chain input must be tied inactive
@@ -359,7 +363,11 @@ to release 1.1's row in the solver alone, one of them took the drop to
 
 Every flip-flop is in one of 8 scan chains, each from ``scan_in[n]`` to
 ``scan_out[n]``. Shift runs at 50 ns (20 MHz) on both clocks with
-``test_mode`` and ``scan_en`` at 1 and the clock divider bypassed. A full
+``test_mode`` and ``scan_en`` at 1 and the clock divider bypassed. Capture
+runs at the same period with ``scan_en`` at 0. The macro's sign-off times
+``scan_en`` to every scan multiplexer and clock-gate test enable at 50 ns,
+so the top may take up to 20 ns of the test period outside the macro to
+switch it, with a minimum of 0 ns. A full
 load takes as many cycles as the longest chain, 1,119 cycles or 56.0 us.
 The chain lengths of the final netlist of run release-1.3, spare flip-flops
 included, are given below.
@@ -380,7 +388,8 @@ Chain    Clock       Flip-flops
 The chains are stitched in the layout (``scan_out`` is 0 in the RTL), so the
 order of the flip-flops is that of the netlist view. The project's scan check
 shifted a pattern through every chain of that netlist. Only the functional
-and the shift modes are constrained, and no capture mode is timed.
+and the shift modes are constrained. The shift mode leaves ``scan_en`` free,
+so it times capture at 50 ns too.
 
 8 Hand-off views
 ================
@@ -423,7 +432,7 @@ macro's own router out of the notch and is not carried into the LEF.
 
 The macro holds 957 spare cells in 27 clusters (specification, section
 10), listed with their cell, place, clock and tie cells in
-``views/release_1_3/hccc_decoder_spares.csv``. A change to the macro after the chip's
+``views/hccc_decoder_spares.csv`` (release 1.5). A change to the macro after the chip's
 base layers are fixed is made on them with metal and via masks alone, by
 the project's ECO stage on the released database (``make eco-metal`` and
 ``make eco-signoff``, with the patch, its changed registers and its
@@ -498,14 +507,89 @@ Power, workload at typical                  55.3 mW               53.1 mW
 Static IR drop, worst rail                  1.34 mV (0.112%)      1.29 mV (0.107%)
 ==========================================  ====================  ====================
 
+9.2 Release 1.5
+---------------
+
+Release 1.5 is a new layout, not a metal-only change: every cell is placed
+again, so every mask changes, and the top takes the new GDS, netlist, SPEF,
+Liberty models and SDC files. The LEF stays release 1.0's, so the top's
+floorplan, power grid and routing to the macro stand as they are. Its 957
+spares are all free, at release 1.3's places, and its spare map equals
+release 1.3's. At the ports it differs from release 1.4 as follows
+(interface document, sections 1.3 and 3.3).
+
+* STATUS.DECODING and STATUS.FULL_BUFFERS follow the decoder and its two
+  buffers: DECODING stays 1 and FULL_BUFFERS counts a frame until its last
+  phase 1 ends, whether or not its last byte has left the east edge, and
+  FRAME_OPEN plus FULL_BUFFERS never exceeds 2.
+* A passing decoded byte accepted while the east port holds a byte leaves
+  right after that byte, and no own byte overtakes it.
+* ``dec_out_ready`` drives the hard-output FIFO's read side in the same
+  cycle. Its budget of section 2 stands, with +0.873 ns of setup slack at
+  slow, the least of the chain inputs.
+* The shift mode's constraints time ``scan_en`` and the capture paths
+  (section 7).
+
+The rising-edge insertion figures of release 1.5's models are given below,
+in place of the table of section 3.1.
+
+=======  ================  ================  ===================  ===================
+Corner   clk earliest      clk latest        s_axi_aclk earliest  s_axi_aclk latest
+=======  ================  ================  ===================  ===================
+slow     1.155 ns          2.396 ns          2.323 ns             2.389 ns
+typ      0.736 ns          1.551 ns          1.453 ns             1.494 ns
+fast     0.515 ns          1.092 ns          0.990 ns             1.016 ns
+=======  ================  ================  ===================  ===================
+
+On the routed database, with its extracted parasitics and without derates,
+the ``clk`` register mean is 2.480 ns, 1.554 ns and 1.025 ns at slow,
+typical and fast, and the latest register is reached at 2.670 ns at slow,
+with a skew of 0.417 ns, 0.314 ns and 0.271 ns over the ``clk`` registers.
+``s_axi_aclk`` reaches its registers at a mean of 2.388 ns, 1.492 ns and
+1.013 ns. The SRAM clock pins lead the ``clk`` mean by 0.959 to 1.022 ns at
+slow. Both trees are later than release 1.3's (``clk`` mean 2.425 ns), so a
+top that balanced to release 1.3's or 1.4's models must take release 1.5's.
+The two-instance check gave a worst setup slack of 3.710 ns at slow and a
+worst hold slack of 0.460 ns at fast, so the ``clk`` of an east instance
+may trail that of its west neighbour by less than 0.460 ns beyond the
+0.05 ns uncertainty.
+
+The following table gives the figures of both grades, from the trial
+build's sign-off at 125 MHz and its partial run at the 120 MHz grade's
+periods (run release-1.5's layout is the same byte for byte), with the port
+slack of ``scripts/port_slack.tcl`` as in section 3.4.
+
+==========================================  ====================  ====================
+Figure                                      125 MHz               120 MHz
+==========================================  ====================  ====================
+Setup slack, worst path at slow             +0.305 ns             +0.638 ns
+Hold slack, worst path at fast              +0.051 ns             +0.051 ns
+Chain inputs, setup and hold                +0.873, +0.119 ns     +1.206, +0.119 ns
+Chain outputs, setup and hold               +3.370, +0.189 ns     +3.703, +0.189 ns
+AXI4-Lite inputs, setup and hold            +0.354, +0.051 ns     +1.020, +0.051 ns
+AXI4-Lite outputs, setup and hold           +2.026, +0.059 ns     +2.692, +0.059 ns
+Shift mode, setup and hold                  +22.465, +0.051 ns    +22.465, +0.051 ns
+Power, workload at typical                  55.0 mW               52.8 mW
+Static IR drop, worst rail                  1.73 mV (0.144%)      1.66 mV (0.138%)
+==========================================  ====================  ====================
+
+Of the 55.0 mW at 125 MHz, sign-off gives 30.27 mW to sequential cells,
+12.20 mW to the clock network, 7.56 mW to combinational cells and 4.99 mW
+to the SRAM macros. The split by kind of section 3.4 was not made again
+for release 1.5.
+
+The scan chains hold 1,119 flip-flops each in chains 0 to 6 and 228 in
+chain 7, so a full load takes 1,119 cycles, as in release 1.3, and the
+project's scan check shifted a pattern through every chain of release
+1.5's netlist.
 
 10 Compact derivative
 =====================
 
-The compact derivative has release 1.4's function, ports and registers in
-a plain rectangle with no notch (specification, section 12). Its module
-and LEF macro keep the name ``hccc_decoder``, since its ports and function
-are release 1.4's, so the two footprints share the cell name and a top
+The compact derivative has the notched macro's function, ports and
+registers in a plain rectangle with no notch (specification, section 12).
+Its module and LEF macro keep the name ``hccc_decoder``, since its ports
+and function are the notched macro's, so the two footprints share the cell name and a top
 takes one of them. A receiver that takes the derivative places its frame
 buffers outside the macro row and keeps the notched macro's views out of
 its libraries.

@@ -9,87 +9,88 @@ chains that run west to east through four abutted instances, and AXI4-Lite
 for configuration. The specification, interface, review results and
 integration notes are in `doc/`.
 
-![Floorplan of run release-1.3: the six SRAM macros (E0 to E3, C0, C1) in orange, placed cells in blue, the notch hatched in red, pin groups as black bars on the west, east and south edges](runs/floorplan.png)
+![Floorplan of release 1.5 (run release-1.5): the six SRAM macros (E0 to E3, C0, C1) in orange, placed cells in blue, the notch hatched in red, pin groups as black bars on the west, east and south edges](runs/release_1_5_floorplan.png)
 
-Release 1.4 is release 1.3's layout with a count of dropped frames in
-STATUS.DROPPED and ID.VERSION at 0x02, made as a metal-only ECO on release
-1.3's spare cells: every mask below Metal1 and every cell's place and master
-stay release 1.3's (specification, section 11.1). Release 1.3 had added
-957 spare cells in 27 clusters and the metal-only ECO stage to release
-1.2's macro (specification, sections 10 and 11). Apart from release 1.4's
-new fields, both keep release 1.2's function, registers, interface,
-outline, notch, pins, supply straps and timing constraints, and their LEF
-equals release 1.0's.
-Release 1.4 draws 55.3 mW on the sign-off workload at 125 MHz, against the
-goal of 56.0 mW. Neither release is signed off, because 25 of 30 drawn
-mutants are caught where the sign-off command needs 26, as in every
-release (`signoff/pending`). Everything else passes in run release-1.4, one
-uninterrupted `make signoff` from a fresh clone of commit 10b8723 that
-built release 1.3's base byte for byte and the change on it: setup and hold
-at every corner in both modes, slew and capacitance, clocks, the power
-goal, DRC, LVS, antennas, the grid, IR drop, the rebuilt views and every
-own check on both databases, and on the change's the frozen check against
-release 1.3's base layers. Sign-off's verdict is `SIGNOFF OPEN` for both
-configurations, with the mutants as the only open item.
+Release 1.5 is a new layout of release 1.4's function with three
+corrections: STATUS.DECODING and STATUS.FULL_BUFFERS follow the decoder and
+its two channel buffers, no longer the last decoded byte, an own decoded
+byte no longer overtakes a passing byte accepted while the east port held a
+byte, and the shift mode's constraints time `scan_en` (section Release
+1.5). It is built from the corrected RTL and the bench with the patches of
+`eco/` applied to copies (`make sources`), which carry release 1.4's
+STATUS.DROPPED and ID.VERSION, with release 1.3's
+floorplan, outline, notch, pins, supply straps and 957 spares, all free,
+and its LEF equals release 1.0's. Its masks all change, since every cell is
+placed again. ID.VERSION stays 0x02.
 
-A compact derivative, to be released as 1.5, has release 1.4's function
+Release 1.5 draws 55.0 mW on the sign-off workload at 125 MHz, against the
+goal of 56.0 mW. It is not signed off, because 25 of 30 drawn mutants are
+caught where the sign-off command needs 26, as in every release
+(`signoff/pending`). Everything else passes in run release-1.5, a fresh
+clone that built the layout byte for byte as the trial build did: setup
+and hold at every corner in both modes, `scan_en` and the capture paths
+included, slew and capacitance, clocks, the power goal, DRC with the full
+deck, LVS, antennas, the grid, IR drop, the rebuilt views and every own
+check.
+
+A compact derivative, not yet released, has the notched macro's function
 as a plain rectangle of 1,915.20 by 1,481.76 um (2,837,868 um2 against
 3,516,960 um2) at 58% starting utilization, for a receiver that keeps its
 frame buffers outside the macro row. It is built by the same scripts from
 `flow/compact_settings.tcl` and is not yet signed off (section Compact
 derivative).
 
-![Clock trees of run release-1.3: buffers coloured by size, sg13g2_buf_4 leaves in blue, sg13g2_buf_8 trunk and delay buffers in orange, sg13g2_buf_16 in red and the 62 clock gates in purple](runs/clock_tree.png)
+![Clock trees of release 1.5 (run release-1.5): buffers coloured by size, sg13g2_buf_4 leaves in blue, sg13g2_buf_8 trunk and delay buffers in orange, sg13g2_buf_16 in red and the 62 clock gates in purple](runs/release_1_5_clock_tree.png)
 
 ## Targets
 
-The table gives every target of release 1.4 with the figures of run
-release-1.4 on the ECO's database, judged by `signoff/hccc_decoder_eco.toml`.
-The 120 MHz rows come from the partial run of the same database at 8.333 ns
-and 16.666 ns, with its workload at 8.333 ns (`make eco-signoff-120`). Runs
-are listed in `runs/runs.rst`, and the record of this one is
-`runs/release_1_4.rst`. Release 1.3's figures, which the same run
-reproduced on the base, are in `runs/release_1_3.rst`.
+The table gives every target of release 1.5 with the figures of its
+sign-off under `signoff/hccc_decoder.toml`, in run release-1.5 and in the
+trial build before it, which gave the same layout byte for byte and the
+same figures. The 120 MHz rows come from the partial run of the same
+database at 8.333 ns and 16.666 ns, with its workload at 8.333 ns (`make
+signoff-120`). Runs are listed in `runs/runs.rst`, and the record of this
+one is `runs/release_1_5.rst`. Release 1.4's figures are in
+`runs/release_1_4.rst`.
 
-| Target | Required | Run release-1.4 | State |
+| Target | Required | Run release-1.5 | State |
 |---|---|---|---|
-| Function | Bit-exact against the model | 10 of 10 bench runs bit-exact on the patched RTL, synthesized and final netlists, at 8.0 ns, with the checks of DROPPED and VERSION | Met |
+| Function | Bit-exact against the model | 12 of 12 bench runs bit-exact on the patched RTL, synthesized and final netlists, at 8.0 ns, STATUS against a model of the two buffers and the east port's byte order among them | Met |
 | Throughput, K = 1,024 at 8 iterations | At most 30,000 cycles | 24,549 cycles (5.2 Mb/s at 125 MHz) | Met |
-| Chain pass-through | Exactly 2 cycles, the same in every instance | 2 cycles for every transfer | Met |
-| Power at 125 MHz | At most 56.0 mW on the workload at typical, routed parasitics, spares included | 55.263 mW (release 1.3: 55.250 mW) | Met |
-| Core clock, setup at slow corner | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.072 ns (release 1.3: +0.081 ns) | Met |
-| 120 MHz grade, setup at slow corner | 8.333 ns on the same layout | WNS +0.405 ns (partial run) | Met |
-| 120 MHz grade, power | Measured on the workload at 8.333 ns | 53.055 mW, static IR drop 0.107% (partial run) | Measured |
+| Chain pass-through | Exactly 2 cycles, the same in every instance | 2 cycles for every LLR and decoded passing transfer timed under the conditions of the interface specification, section 1.3, in the bench's passthrough run; a transfer behind a first that waits in the west register leaves later, as that section allows | Met |
+| Power at 125 MHz | At most 56.0 mW on the workload at typical, routed parasitics, spares included | 55.019 mW (release 1.4: 55.263 mW) | Met |
+| Core clock, setup at slow corner | 8.0 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.305 ns (release 1.4: +0.072 ns) | Met |
+| 120 MHz grade, setup at slow corner | 8.333 ns on the same layout | WNS +0.638 ns (partial run) | Met |
+| 120 MHz grade, power | Measured on the workload at 8.333 ns | 52.821 mW, static IR drop 0.138% (partial run) | Measured |
 | Hold at slow and fast | 0.05 ns uncertainty | WNS +0.051 ns at fast | Met |
 | Slew, capacitance, fanout | Liberty limits at every corner | No pin over | Met |
-| Chain ports | 3.3 ns outside | Inputs setup +1.081 ns, hold +0.133 ns; outputs +3.515 ns, +0.107 ns | Met |
-| AXI4-Lite ports | 9.0 ns of 16.0 ns outside | Inputs setup +0.406 ns, hold +0.052 ns; outputs +1.853 ns, +0.060 ns | Met |
-| Shift mode | 50 ns on both clocks | Setup +23.406 ns, hold +0.051 ns | Met |
-| Core clock insertion delay | At most 2.7 ns at slow, routed | 2.564 ns latest, 2.426 ns mean | Met |
-| SRAM clock advance | 0.8 to 1.2 ns ahead of the registers at slow, routed | 0.969 to 1.069 ns | Met |
-| Clock slew | Sign-off's 150 ps at register clock pins at typical | 85.4 ps | Met |
-| Routing | No overflow, no DRC | 0 router violations, no DRC marker in 3,668 s with the full deck (density not checked at block level), LVS clean | Met |
-| Static IR drop | 3% per rail | 0.079% on VDD, 0.112% on VSS at 55.3 mW | Met |
-| Liberty models | Within 50 ps of extracted timing | 372 boundary figures at each of slow, typ and fast, largest difference 0.6 ps | Met |
-| Two abutted instances | Setup and hold at slow and fast at 8.0 ns | Setup 3.940 ns slow, hold 0.370 ns fast; pins meet, nothing overlaps, both notches free | Met |
+| Chain ports | 3.3 ns outside | Inputs setup +0.873 ns (`dec_out_ready` to the hard-output FIFO), hold +0.119 ns; outputs +3.370 ns, +0.189 ns | Met |
+| AXI4-Lite ports | 9.0 ns of 16.0 ns outside | Inputs setup +0.354 ns, hold +0.051 ns; outputs +2.026 ns, +0.059 ns | Met |
+| Shift mode | 50 ns on both clocks, `scan_en` and capture timed | Setup +22.465 ns, hold +0.051 ns | Met |
+| Core clock insertion delay | At most 2.7 ns at slow, routed | 2.670 ns latest, 2.480 ns mean | Met |
+| SRAM clock advance | 0.8 to 1.2 ns ahead of the registers at slow, routed | 0.959 to 1.022 ns | Met |
+| Clock slew | Sign-off's 150 ps at register clock pins at typical | 81.4 ps | Met |
+| Routing | No overflow, no DRC | 0 router violations, no DRC marker in 4,570 s with the full deck (density not checked at block level), LVS clean | Met |
+| Static IR drop | 3% per rail | 0.144% (1.727 mV) on the worst rail at 55.0 mW | Met |
+| Liberty models | Within 50 ps of extracted timing | 372 boundary figures at each of slow, typ and fast, none beyond 50 ps | Met |
+| Two abutted instances | Setup and hold at slow and fast at 8.0 ns | Setup 3.710 ns slow, hold 0.460 ns fast; pins meet, nothing overlaps, both notches free | Met |
 | Footprint | Outline, notch, pins, halos and straps of release 1.0 | Rebuilt LEF equals release 1.0's (`views/hccc_decoder.lef`) | Met |
-| Size | Instances by class; at most 64,000 cells | Release 1.3's instances, none added or removed: 39,828 routed, logic 21,636, scan flip-flops 7,965, clock gates 62, clock tree 1,609, trees of wide nets 2,305, timing and hold repair 3,450, tie 1,283, antenna 555, spares 957 (102 in use), SRAM 6 (fill and decap left out); 29,754 logic and scan cells in the patched synthesis | Met |
-| Utilization | 52% at the start of placement, without the spares | 52.07% without the spares, 52.55% with them | Met |
-| Spare reach | Every register within 300 um of each spare kind of its domain, 200 um along one axis | 294 um (194 um) for `clk`, 224 um (141 um) for `s_axi_aclk`, on release 1.3's places | Met |
-| Metal-only ECO | Release 1.4's change on release 1.3's final database, on its spares, with the same limits; no cell inserted, sized or moved | 102 spares wired, 159 nets routed again on Metal1 to Metal4, three released held nets among them, no clock net; the frozen check passed (base layers, clock trees, pins and outline of release 1.3); masks Metal1 to TopMetal1 and their vias changed | Met |
+| Size | Instances by class; at most 64,000 cells | 40,101 routed: logic 21,715, scan flip-flops 7,971, clock gates 62, clock tree 1,605, trees of wide nets 2,300, timing and hold repair 3,644, tie 1,277, antenna 564, spares 957 (all free), SRAM 6 (fill and decap left out); 29,748 logic and scan cells in synthesis | Met |
+| Utilization | 52% at the start of placement, without the spares | 52.10% | Met |
+| Spare reach | Every register within 300 um of each spare kind of its domain, 200 um along one axis | 294 um (191 um) for `clk`, 236 um (141 um) for `s_axi_aclk` | Met |
 | Outline | About 1.3:1, notch 30% by 35%, fixed at RTL freeze | 2,138.88 by 1,644.30 um, notch 642.72 by 578.34 um, nothing drawn in it | Met, frozen |
 | Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches of the patched RTL | Met |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20, the draw and survivors of release 1.0 | Open (pending) |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20, the same draw and survivors as release 1.0's | Open (pending) |
 
 The size row counts the routed database's instances by class with
-`scripts/instance_classes.tcl`, which gives the same counts on release
-1.3's and release 1.4's databases. The trees of wide nets are the planned
+`scripts/instance_classes.tcl`. The trees of wide nets are the planned
 buffer trees of the core reset and of every other signal net of over 8
-loads. Of the timing and hold repair, 1,452 buffers serve the scan enable,
-751 are hold delay cells, 796 repeat long wires, 261 mend slew,
-capacitance and setup, and 190 buffer ports. The spares are 90 scan
-flip-flops and 867 gates, delay cells, diodes and tie cells, and the
-release's spare map marks the 102 in use (`views/hccc_decoder_spares.csv`).
+loads. Of the timing and hold repair, 1,468 buffers serve the scan enable,
+833 are hold delay cells, 776 repeat long wires, 211 mend slew,
+capacitance and slow stages, 166 come from setup repair's rebuffering,
+and 190 buffer ports. The spares are 90 scan flip-flops and 867 gates,
+delay cells, diodes and tie cells, all free
+(`views/hccc_decoder_spares.csv`).
 
 ## Building
 
@@ -99,30 +100,27 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Result |
 |---|---|
+| `make sources` | Copies of the RTL and the bench with the patches of `eco/` applied, and the design file that names them, in `build/sources/`, from which every target below builds |
 | `make synth` | Netlist and cell count in `build/synth/` |
 | `make floorplan` | Floorplan with scan replacement and the power grid |
 | `make place` | Placed database, timing report and picture in `build/place/` |
 | `make check-floorplan` | Floorplan, pin and scan rules on the placed design |
-| `make cts`, `make global-route` | Clock trees, then global routing, which stops on overflow or on setup below the gate for detailed routing |
+| `make cts`, `make global-route` | Clock trees, then global routing, which stops on overflow or on setup below -0.5 ns, the gate for detailed routing |
 | `make route`, `make eco`, `make final`, `make gds` | Detailed routing, the ECO stage in three rounds, fill and the GDS |
 | `make views` | LEF, Liberty, netlist, SPEF and an SDC for each mode from the final database |
 | `make picture` | The floorplan, clock-tree and spare-cell pictures of the final database, without routing |
 | `make signoff-scripts` | The project's own checks (scan shift, four-state reset, clock, pass-through, Liberty, abutment, layout, utilization, spare cells) |
-| `make signoff` | Everything from a clean checkout: the compact derivative's build, sign-off and own checks (`make compact-signoff`) beside release 1.3's base with its sign-off and own checks (`make signoff-base`) and release 1.4's ECO with its own (`make eco-signoff`) |
+| `make signoff` | Everything from a clean checkout: the build to the final database and views, the sign-off (`signoff/hccc_decoder.toml`, in `build/signoff/`) and the own checks |
 | `make compact-TARGET` | Any target above on the compact derivative, with `flow/compact_settings.tcl`, in `build/compact/` at 6 threads |
 | `make compact-signoff` | The derivative's build, views, sign-off (`signoff/hccc_decoder_compact.toml`, in `build/compact/signoff/`) and own checks |
 | `make compact-eco-trial` | The trial patch on the derivative's final database, in `build/compact/eco_trial/`, judged by `signoff/hccc_decoder_compact_trial.toml --only frozen` |
-| `make eco-sources` | Copies of the RTL and the bench with the patches of `eco/` applied, and the design file that names them, in `build/eco_metal/` |
-| `make eco-metal` | The metal-only ECO of `eco/` (release 1.4's STATUS.DROPPED and ID.VERSION) on the final database, in `build/eco_metal/` |
-| `make eco-signoff` | The ECO's views, its sign-off (`signoff/hccc_decoder_eco.toml`, in `build/signoff-eco/`) and the own checks on its database |
-| `make eco-signoff-120` | The 120 MHz grade on the ECO's database, in `build/signoff-eco-120/` |
-| `make eco-picture` | The picture of the change on the ECO's database: spares in use and the wires of the nets routed again |
-| `make eco-trial` | The rehearsals' trial patch, which leaves the function equal, in `build/eco_trial/` |
+| `make eco-metal`, `make eco-signoff`, `make eco-signoff-120`, `make eco-picture`, `make eco-trial` | The metal-only ECO stage, its sign-off (`signoff/hccc_decoder_eco.toml`) and pictures. They made release 1.4 on release 1.3's database and rebuild both at commit 10b8723, where `rtl/` is release 1.3's. Release 1.5 is a new layout and does not use them |
 | `make signoff-120` | The 120 MHz grade on the same layout: slack, clocks, electrical rules, and power and IR drop on the workload at 8.333 ns, in `build/signoff-120/` |
 | `python3 model/gen_cases.py` | Bench cases in `tests/cases/` from the model |
 | `python3 model/check_bounds.py` | Metric bounds of the three SISOs |
 
-The test command is `.ci/run`, which runs
+The test command is `.ci/run`, which writes the patched sources
+(`make sources`) and runs
 `signoff run signoff/hccc_decoder.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks (`make ci-flow`), the early
 sign-off on the placed database, and `make check-floorplan`, and then the
@@ -130,9 +128,9 @@ same three steps on the compact derivative.
 
 ## Compact derivative
 
-The compact derivative is release 1.4's RTL and bench, with the patches of
-`eco/` applied to copies, hardened again as a plain rectangle, with the
-module name `hccc_decoder`, release 1.4's ports and pin order, and a
+The compact derivative is built from the same patched sources as the
+notched macro (`make sources`), hardened again as a plain rectangle, with the
+module name `hccc_decoder`, the notched macro's ports and pin order, and a
 floorplan, grid, clock trees, scan chains and spares of its own
 (specification, section 12). A top takes either footprint. Its sign-off
 configuration is `signoff/hccc_decoder_compact.toml`, with the
@@ -163,6 +161,100 @@ open in this README, and no figure of it is a sign-off figure.
 | `clk` insertion at slow | At most 2.7 ns | 3.182 ns at the latest register after routing, before the ECO stage | Missed, cause open |
 | SRAM clock advance | 0.8 to 1.2 ns at slow | 1.206 to 1.327 ns after routing | Missed, follows the insertion |
 | Setup and hold | Met at slow and fast in sign-off | +0.134 ns setup, +0.050 ns hold on the flow's own extraction after the ECO stage; sign-off not run | Open |
+
+## Release 1.5
+
+Release 1.5 corrects two faults at the ports of release 1.4's sources and
+one of its sign-off constraints, with one new layout.
+
+- STATUS.DECODING is 1 while either channel buffer is in its decoding
+  state, and STATUS.FULL_BUFFERS counts the buffers that are full or
+  decoding (specification, section 4.5). Release 1.4 counted a frame from
+  its decoding start until its last byte had left the east edge, so both
+  fields read 0 while the inner SISO still ran the last phase 1, and
+  FULL_BUFFERS could read 3 with the east side stalled.
+- The decoded chain takes an own byte from the hard-output FIFO only into
+  a free east register, never into the east skid register (specification,
+  section 4.4). In release 1.4 an own byte in the skid register left ahead
+  of a passing byte accepted while the east port held a byte, 3 cycles
+  after that byte's acceptance with the east side ready. `dec_out_ready`
+  now reaches the FIFO's read side in the same cycle, the worst chain
+  input at +0.873 ns of setup slack at slow.
+- The shift mode's constraints no longer hold `scan_en` at 1, so its paths
+  to every scan multiplexer and clock-gate test enable, with 20 ns of the
+  50 ns period outside the macro, and the capture paths are timed for
+  setup and hold at every corner (specification, section 6.3).
+
+The bench is the specification's locked testbench, whose pass-through
+check times every passing decoded byte with no exception. Its runs status
+and order (`eco/status_order_tb.patch`) and the passthrough run with seeds
+1, 5 and 7 fail on release 1.4's sources and pass on release 1.5's
+(`tb/README.rst`). The function, registers, interface, outline, notch,
+pins, supply straps and spares are otherwise release 1.4's, and software
+reads VERSION 0x02 as before.
+
+Release 1.5 is the layout of run release-1.5. A trial build in the working
+folder made it first, with `make gds views THREADS=8` at commit fd7e62a
+and its sign-off and own checks with `make signoff` once the views were
+committed (63cf5c9): `SIGNOFF FAIL hccc_decoder (not signed off): 29
+passed; failed: record; open: mutants; not applicable: frozen, levels,
+faults`, with every own check passed. The record failed against release
+1.3's row in `runs/signoff.csv`, which a release run replaces. Run
+release-1.5 is `make gds views THREADS=8` in a fresh clone of commit fd7e62a
+beside the specification's locked limits, with an empty home folder,
+whose final DEF, GDS and twelve views equal the trial's byte for byte. The
+clone was then fast-forwarded to commit 63cf5c9, which adds the views and
+no file that a flow stage reads, and ran `make signoff THREADS=8
+SIGNOFF_ARGS="--record -j 6"`, which found every stage up to date and ran
+the sign-off and own checks in 96 min, 92 min of it DRC with the kit's
+full deck. It gave `SIGNOFF OPEN hccc_decoder (not signed off): 29 passed;
+open: mutants; not applicable: frozen, levels, faults, record`, with the
+same figures as the trial's sign-off, and every own check passed. It
+wrote release 1.5's row into `runs/signoff.csv`. The release run judged
+the same build with `signoff run signoff/hccc_decoder.toml --release -j 8`
+into a folder of its own in 14 min and gave `SIGNOFF FAIL hccc_decoder
+(not signed off): 30 passed; failed: mutants; not applicable: frozen,
+levels, faults`, so release 1.5 is not signed off, as releases 1.3 and 1.4
+were not. Everything else passed, including the rebuilt views, DRC with
+the kit's main deck and the record against release 1.5's row.
+
+`make signoff-120` then timed the 120 MHz grade on the trial's database,
+which equals the release's: `SIGNOFF PARTIAL hccc_decoder-120` with slack,
+clocks, electrical rules, power and IR drop passed: setup +0.638 ns at
+slow, hold +0.051 ns at fast, 52.821 mW and a worst drop of 0.138%
+(release 1.4: +0.405 ns and 53.055 mW).
+
+The ECO scripts and patches of release 1.4 (`make eco-metal` and the
+targets after it) stay in the tree, outside `make signoff` and CI. They
+rebuild release 1.3's base and release 1.4's change at commit 10b8723,
+where `rtl/` is release 1.3's; release 1.5 does not use them.
+
+| View | SHA-256 |
+|---|---|
+| `hccc_decoder.gds` | `6251580729a5c4d1b69cbd3f723b78cedad3343a7b3cbf0521beb5468f4b3485` |
+| `hccc_decoder.lef` | `a7b1e54db4c9c6f49d2e3b67e0bfee2997ea4f66c6ce10c14ad3acd2480380a5` |
+| `hccc_decoder.v` | `6e31e299f5f90ef1fad67e5926fca0d3a7693c3f38a6e10536158b4801924830` |
+| `hccc_decoder_slow.lib` | `b57904449070a3fde350dd0508e2cfc0e0f80e032a709dbd52fc2b39ba4c5d34` |
+| `hccc_decoder_typ.lib` | `a9d6b2dd82a46eabd2ae8da1aa06cc7171b35150f1c1e00d6988433369a5cd25` |
+| `hccc_decoder_fast.lib` | `e566174d1fcd399cc9eb613e842492d968bb822598d1babf711be1ac05b06181` |
+| `hccc_decoder_slow.spef` | `fb7e5e6c6daff7d6e3300a74a03f3e809a0451991ddc94233930e4515b527ebd` |
+| `hccc_decoder_typ.spef` | `ed20133d78fcf98d1059cfe2f8e3e3433dbb64551b16e6918aaed669929dbc69` |
+| `hccc_decoder_fast.spef` | `74a1148edd18c3c39baa1b276a2fda4684cd163fbf2687428fbb295f88686c56` |
+| `hccc_decoder.sdc` | `a23986808a2063511b0726bf4d027b836993fbcc09d65cd978e4a1b215200856` |
+| `hccc_decoder_shift.sdc` | `e8f2130d48a2d3d4b079154447b606fb4607dd1262f1a34d9f7ff034f35d1721` |
+| `hccc_decoder_spares.csv` | `1be95f78e56ee5202972644f155932641ffe696ac25a1a8c3b3fa4fecccdd4b7` |
+
+The LEF, the three Liberty models, the SDC of both modes and the spare map
+are also kept in `views/`, and sign-off checks that each rebuilt view
+equals them. The LEF is release 1.0's, unchanged. The GDS, netlist and
+SPEF stay build products. The integration notes (section 9.2) say what
+the top takes again.
+
+The release has one open item, with its figure and cause:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Mutants | 25 of 30 caught, 26 needed, after three attempts | Release 1.5's sources draw the same 30 mutants as release 1.0's RTL and leave the same five survivors, none in the corrected logic. No input found makes a survivor differ at the ports, and the command's proofs of four stay undecided at their bound while the fifth changes only unused SRAM reads (`signoff/pending`) |
 
 ## Release 1.4
 
@@ -232,9 +324,10 @@ flow's timing. The change adds 0.013 mW.
 | `hccc_decoder_shift.sdc` | `18359c62edb210c063b216c199a763a97d256bb69546e0a4965a8f4c745eb20f` |
 | `hccc_decoder_spares.csv` | `da8b3d7fc9889e20fb415f0c3fbd79a550bcc4e44881ed4213eef9f445f954a8` |
 
-The LEF, the three Liberty models, the SDC of both modes and the spare map
-are also kept in `views/`, and the ECO configuration's sign-off checks
-that each rebuilt view equals them. The LEF is release 1.0's, unchanged.
+The three Liberty models, the SDC of both modes and the spare map are
+also kept in `views/release_1_4/`, and the ECO configuration's sign-off
+checks that each rebuilt view equals them, with the LEF in `views/`.
+The LEF is release 1.0's, unchanged.
 The GDS, netlist and SPEF stay build products. The integration notes
 (section 9.1) say what the top takes again.
 
@@ -259,9 +352,9 @@ not applicable: frozen, levels, faults`, so release 1.3 is not signed off,
 as release 1.2 was not. Everything else passed, including the power goal,
 the rebuilt views, DRC with the kit's main deck and the record.
 
-Release 1.3 stays buildable from later commits: `make signoff` builds it as
-release 1.4's base, and run release-1.4 rebuilt its GDS and every view byte
-for byte from commit 10b8723, where the base configuration
+Release 1.3 stays buildable at commit 10b8723, where `make signoff` builds
+it as release 1.4's base: run release-1.4 rebuilt its GDS and every view
+byte for byte from that commit, where the base configuration
 (`signoff/hccc_decoder.toml`) judges them against `views/release_1_3/`.
 
 `make signoff-120` then timed the 120 MHz grade on the same build, with
