@@ -364,10 +364,9 @@ to release 1.1's row in the solver alone, one of them took the drop to
 Every flip-flop is in one of 8 scan chains, each from ``scan_in[n]`` to
 ``scan_out[n]``. Shift runs at 50 ns (20 MHz) on both clocks with
 ``test_mode`` and ``scan_en`` at 1 and the clock divider bypassed. Capture
-runs at the same period with ``scan_en`` at 0. The macro's sign-off times
-``scan_en`` to every scan multiplexer and clock-gate test enable at 50 ns,
-so the top may take up to 20 ns of the test period outside the macro to
-switch it, with a minimum of 0 ns. A full
+runs at the same period with ``scan_en`` at 0. The top may take up to 20 ns
+of the test period outside the macro to switch ``scan_en``, with a minimum
+of 0 ns. A full
 load takes as many cycles as the longest chain, 1,119 cycles or 56.0 us.
 The chain lengths of the final netlist of run release-1.3, spare flip-flops
 included, are given below.
@@ -388,8 +387,9 @@ Chain    Clock       Flip-flops
 The chains are stitched in the layout (``scan_out`` is 0 in the RTL), so the
 order of the flip-flops is that of the netlist view. The project's scan check
 shifted a pattern through every chain of that netlist. Only the functional
-and the shift modes are constrained. The shift mode leaves ``scan_en`` free,
-so it times capture at 50 ns too.
+and the shift modes are constrained. The shift mode also times ``scan_en``
+and the capture paths at 50 ns. The tester holds ``rst_n`` and
+``s_axi_aresetn`` steady through shift and capture.
 
 8 Hand-off views
 ================

@@ -271,9 +271,11 @@ last phase 1 has ended and the buffer is released. FULL_BUFFERS counts the
 buffers that hold a closed frame, waiting or being decoded, so FRAME_OPEN +
 FULL_BUFFERS never exceeds 2. FRAME_OPEN falls at the edge after the one that
 judges the K-th transfer of a frame, and FULL_BUFFERS counts the frame from
-two edges later. A read taken at the second or third edge after the judgement
-therefore counts the frame in neither field, and STATUS bits 3:0 read 0 there
-when the other buffer is free. With the decoder idle, DECODING rises one edge
+two edges later, or from three when K mod 5 is 1 and the K-th transfer is
+judged at the edge after the (K-1)-th. A read taken at the second or third
+edge after the judgement, and in that case at the fourth, therefore counts
+the frame in neither field, and STATUS bits 3:0 read 0 there when the other
+buffer is free. With the decoder idle, DECODING rises one edge
 after FULL_BUFFERS has counted the frame. Both fields drop the frame at the
 edge after its buffer is released.
 
