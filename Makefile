@@ -112,6 +112,14 @@ $(SOURCES_DESIGN): $(HASHES)/sources.sha
 
 $(filter $(SOURCES)/%,$(RTL)): $(SOURCES_DESIGN) ;
 
+# The passthrough run with seeds beyond the sign-off's entries, whose
+# number the specification's limits cap at 12
+BENCH_SEEDS ?= 1 5 7
+
+.PHONY: bench-seeds
+bench-seeds: $(SOURCES_DESIGN)
+	scripts/bench_seeds.sh $(SOURCES) $(OUT)/bench_seeds passthrough $(BENCH_SEEDS)
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------

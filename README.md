@@ -101,6 +101,7 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | Result |
 |---|---|
 | `make sources` | Copies of the RTL and the bench with the patches of `eco/` applied, and the design file that names them, in `build/sources/`, from which every target below builds |
+| `make bench-seeds` | The bench's passthrough run with seeds 1, 5 and 7, beyond the sign-off's 12 entries, on the patched sources, in `build/bench_seeds/` |
 | `make synth` | Netlist and cell count in `build/synth/` |
 | `make floorplan` | Floorplan with scan replacement and the power grid |
 | `make place` | Placed database, timing report and picture in `build/place/` |
@@ -122,7 +123,7 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 The test command is `.ci/run`, which writes the patched sources
 (`make sources`) and runs
 `signoff run signoff/hccc_decoder.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with its checks (`make ci-flow`), the early
+`make bench-seeds`, the flow through placement with its checks (`make ci-flow`), the early
 sign-off on the placed database, and `make check-floorplan`, and then the
 same three steps on the compact derivative.
 
@@ -188,8 +189,8 @@ one of its sign-off constraints, with one new layout.
 The bench is the specification's locked testbench, whose pass-through
 check times every passing decoded byte with no exception. Its runs status
 and order (`eco/status_order_tb.patch`) and the passthrough run with seeds
-1, 5 and 7 fail on release 1.4's sources and pass on release 1.5's
-(`tb/README.rst`). The function, registers, interface, outline, notch,
+1, 5 and 7 (`make bench-seeds`) fail on release 1.4's sources and pass on
+release 1.5's (`tb/README.rst`). The function, registers, interface, outline, notch,
 pins, supply straps and spares are otherwise release 1.4's, and software
 reads VERSION 0x02 as before.
 
